@@ -1,0 +1,22 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_R.v  Simulation model of the kit clock gate
+// ============================================================================
+
+// Used by the project's own simulations; sign-off builds its cell models from Liberty.
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK)
+      enable_latch <= ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

@@ -1,0 +1,25 @@
+// ============================================================================
+// fakeram7_64x28.v     Simulation model of the 1RW SRAM macro
+// ============================================================================
+
+// The read port returns the old word on a write edge, as the macro does.
+module fakeram7_64x28 (
+  input               clk,
+  input               ce_in,
+  input               we_in,
+  input      [5:0]    addr_in,
+  input      [27:0]   wd_in,
+  output reg [27:0]   rd_out
+);
+
+  reg [27:0] mem [0:63];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
