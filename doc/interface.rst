@@ -27,7 +27,8 @@ transfer          a rising edge of ``clk`` with valid and ready both high
 ================  ==============================================================
 
 Line ``l`` of every version is stored in partition ``l mod 4``, lane
-``(l / 4) mod 2``, and its map entry lies in map bank ``l mod 8``.
+``(l / 4) mod 2`` (lane 0 when ``LANES`` = 1), and its map entry lies in map bank
+``l mod 8``.
 
 2. Top-level ports
 ==================
@@ -94,7 +95,8 @@ Port                           Dir  Description
 Binds are given in the order of their begins. A bind is given only when every
 update accepted before its begin can be seen by a fetch, so a fetch may be
 issued in the cycle after ``drw_bind_valid``. The draw is in flight from its
-bind until its done.
+bind until its done. A done may be given only after the last return of every
+fetch of that draw has been received, on a later edge than that return.
 
 2.4 Fetch ports
 ---------------
@@ -118,7 +120,8 @@ line as it was at that draw's bind. A bound version is never modified, so every
 draw in flight that binds the version sees the same data. Returns on one port
 come in the order of its requests, exactly one for each transfer. Counting the
 transfer edge as edge 1, the return is registered at edge 10 when the fetch
-meets no other fetch for its partition and no merge slot in its lane, so
+meets no other fetch for its partition, no map write or retire read in its map
+bank and no merge slot in its lane, so
 ``fchN_ret_valid`` is high in the cycle after edge 10. The limit is edge 11.
 When ``fchN_ret_err`` is 1 the data is undefined.
 
@@ -162,6 +165,11 @@ this order:
 3. Otherwise a new storage line is taken from the lane's free lines, and the
    inherited line merged with the update is written to it. The slot's entry
    for the line then points to the new storage line.
+
+An update that needs a new version while none is free, or a storage line while
+its lane has none, waits until one is freed, and ``upd_ready`` falls once the
+update queue is full. Versions and lines are freed only by dones, so the user
+must end draws for updates to go on.
 
 A superseded version retires once no draw in flight binds it. Its storage lines
 lose one reference each, and a storage line with no reference left is freed.
@@ -261,7 +269,7 @@ in flight and request in flight. Returns and binds that were due are not given.
 is in reset, and rise within 64 cycles after ``rst_n`` rises. No bind is given
 until the map rows of the eight initial versions are written. The ring stop
 keeps working and reads ``STATUS.core_reset`` = 1. Counters in the core are
-cleared.
+cleared. A done given while the core is in reset is ignored.
 
 6.2 Ring reset
 --------------
@@ -425,7 +433,7 @@ Address   Name              Type  Contents
 0x0C09    ``CONTROL``       WO    bit 0 clears the four counters
 ========  ================  ====  ============================================
 
-Counts are taken per decode: each line read (for a fetch or a merge) and each
+The four counters saturate at ``0xFFFFFFFF``. Counts are taken per decode: each line read (for a fetch or a merge) and each
 entry read (for a fetch or a retire) with at least one corrected word adds one
 to ``CORRECTED``, and likewise for ``UNCORRECTABLE``.
 
@@ -434,7 +442,10 @@ disarms (``STATUS.inject_armed`` returns to 0). For a line, the selected words o
 the update's written line get check bit 0 flipped (single) or check bits 0 and 1
 flipped (double). For a map entry, the updated line's entry gets the same flips
 in the map word as written to the map; the error lasts until that map word is
-next written.
+next written. The flips are applied to the check bits as written, also to a
+poisoned word, so a single flip on a word that the same update poisons leaves
+it decoding as a check-bit error. Injection is a test feature, and this case is
+not protected.
 
 Status registers are copies sampled from the core at least once every 16 ring
 cycles. A write to ``INJECT`` or ``CONTROL`` reaches the core within 16 ring
