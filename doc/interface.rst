@@ -455,10 +455,10 @@ cycles.
 ========
 
 The (16,10) code protects data bits ``d[9:0]`` = ``{valid, line[8:0]}`` with
-check bits ``c[5:0]``. An entry is ``{c[5:0], d[9:0]}``. Data bit ``j`` has the
-column ``H16[j]``, the ``j``-th 6-bit value of weight 3 in ascending order
-(``0x07, 0x0B, 0x0D, 0x0E, 0x13, 0x15, 0x16, 0x19, 0x1A, 0x1C``). Check bit
-``i`` is the XOR of the data bits whose column has bit ``i`` set.
+check bits ``c[5:0]``. An entry is ``{c[5:0], d[9:0]}``. Data bits 0 to 9 have
+the columns ``0x07, 0x38, 0x0B, 0x34, 0x15, 0x2A, 0x29, 0x16, 0x13, 0x2C``, all of
+weight 3, chosen so that every check bit covers five data bits. Check bit ``i``
+is the XOR of the data bits whose column has bit ``i`` set.
 
 The (72,64) code protects a 64-bit word with check bits ``c[7:0]``. Data bit
 ``j`` below 56 has the ``j``-th 8-bit value of weight 3 in ascending order, and
