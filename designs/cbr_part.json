@@ -1,0 +1,61 @@
+{
+  "top": "cbr_part",
+  "files": [
+    "rtl/common/*.v",
+    "rtl/part/*.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cbr_tb",
+    "files": [
+      "rtl/top/*.v",
+      "tb/cbr_ref.sv",
+      "tb/cbr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=ecc",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=workload",
+      "+test=churn"
+    ],
+    "instance": "dut.u_part0"
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/cbr_part.tcl",
+    "sdc": [
+      "constraints/cbr_part.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,74 @@
+{
+  "top": "cbr_top",
+  "files": [
+    "rtl/common/*.v",
+    "rtl/part/*.v",
+    "rtl/top/*.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cbr_tb",
+    "files": [
+      "tb/cbr_ref.sv",
+      "tb/cbr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=ecc",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=workload",
+      "+test=churn"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x28",
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "cbr_part"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/cbr_top.tcl",
+    "sdc": [
+      "constraints/cbr_top.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

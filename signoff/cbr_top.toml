@@ -1,0 +1,73 @@
+# ============================================================================
+# cbr_top.toml  Top-level sign-off configuration
+# ============================================================================
+
+include = "signoff/cbr_top.limits.toml"
+design  = "designs/cbr_top.json"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/cbr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cbr_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The scan ports carry nothing in functional mode, but the last register of each chain
+# still reaches its scan output. They get all but 0.1 ns of the cycle there.
+[[timing.port]]
+name      = ["scan_en", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.10]
+output_ns = [0.0, 0.10]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The kit's models OR each write into the stored word, and the 64x28 ships none, so
+# the project's own stand in. The partition's SRAMs are named at both levels.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+# The partition is a hardened block, read by its abstract and one timing view a corner
+[[macro]]
+name = "cbr_part"
+lef  = "build/cbr_part/views/cbr_part.lef"
+gds  = "build/cbr_part/6_final.gds"
+lib  = { slow = "build/cbr_part/views/cbr_part_SS.lib", typical = "build/cbr_part/views/cbr_part_TT.lib", fast = "build/cbr_part/views/cbr_part_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/cbr_top/1_synth.v"
+def   = "build/cbr_top/6_final.def"
+gds   = "build/cbr_top/6_final.gds"
