@@ -449,7 +449,17 @@ not protected.
 
 Status registers are copies sampled from the core at least once every 16 ring
 cycles. A write to ``INJECT`` or ``CONTROL`` reaches the core within 16 ring
-cycles.
+cycles. ``INJECT`` reads back the core's setting through the same copy, so a
+written value can be read back within 32 ring cycles. Any mode other than 0
+arms an injection. Writes to ``INJECT`` that arrive while an earlier one is
+still crossing are merged and the last value wins, and an ``INJECT`` write in
+the core cycle of ``inject_taken`` wins over the disarm. A ``CONTROL`` clear is
+never merged away.
+
+All status registers read zero while ``STATUS.core_reset`` is 1, and after
+either reset until the first copy arrives. Writes are dropped while
+``STATUS.core_reset`` reads 1, so software waits until it reads 0 after a core
+reset.
 
 9. Codes
 ========
