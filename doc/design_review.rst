@@ -2,10 +2,10 @@
 Gozo-CBR design review
 ==============================================================================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it, recomputed its budgets and reported only faults they could
-show with a failing case. Findings R1 to R10 come from that review. A second
+The plan was reviewed before any design work, against the requirements alone.
+Concrete cases were worked through it, its budgets were recomputed, and only
+faults that could be shown with a failing case were kept. Findings R1 to R10
+come from that review. A second
 review of the amended plan, the ECO's relaxation of rule 7 included, found S1
 to S4. The plan was fixed for every finding, and the rules named below are
 those of the plan, section 6.
