@@ -1,0 +1,257 @@
+// ============================================================================
+// cbr_map_bank.v  One map bank: word writes, increments, port
+// ============================================================================
+
+module cbr_map_bank #(
+  parameter BANK       = 0,
+  parameter WAIT_LIMIT = 3
+) (
+  input            clk,
+  input            rst_n,
+  input            scan_en,
+
+  // Slot state of this bank's lines, word i = {slot, half}
+  input  [15:0]    dirty,
+  output [15:0]    dirty_clear,
+  input  [63:0]    pending,
+  input  [639:0]   entries,
+  input  [55:0]    slot_versions,
+  output [7:0]     busy_slots,
+
+  // Injected check error for the next write of one word
+  input            inject_valid,
+  input  [2:0]     inject_slot,
+  input  [5:0]     inject_line,
+  input  [5:0]     inject_check,
+  output           inject_consume,
+
+  // Increments
+  output           increment_valid,
+  output [8:0]     increment_line,
+  input            increment_take,
+  output           pending_clear_valid,
+  output [2:0]     pending_clear_slot,
+  output [5:0]     pending_clear_line,
+
+  // Port
+  input            fetch_hit,
+  input  [7:0]     fetch_address,
+  input            retire_request,
+  input  [7:0]     retire_address,
+  output           retire_grant,
+  output           reserved,
+  output [63:0]    rdata
+);
+
+  localparam [2:0] BANK_BITS = BANK;
+
+  function [3:0] first_of_sixteen;
+    input [15:0] bits;
+    integer position;
+    begin
+      first_of_sixteen = 4'd0;
+      for (position = 15; position >= 0; position = position - 1)
+        if (bits[position])
+          first_of_sixteen = position[3:0];
+    end
+  endfunction
+
+  function [1:0] first_of_four;
+    input [3:0] bits;
+    begin
+      if (bits[0])
+        first_of_four = 2'd0;
+      else if (bits[1])
+        first_of_four = 2'd1;
+      else if (bits[2])
+        first_of_four = 2'd2;
+      else if (bits[3])
+        first_of_four = 2'd3;
+      else
+        first_of_four = 2'd0;
+    end
+  endfunction
+
+  // Selection state
+  reg        select_valid;
+  reg [3:0]  select_word;
+  reg        select_write;
+  reg        select_increment;
+  reg        select_flip;
+  reg [1:0]  select_flip_entry;
+  reg [5:0]  select_flip_check;
+
+  // Write register
+  reg        write_valid;
+  reg [2:0]  write_slot;
+  reg [7:0]  write_address;
+  reg [63:0] write_data;
+  reg [1:0]  write_wait;
+  reg        write_urgent;
+
+  // Increment buffer
+  reg [2:0]  buffer_slot;
+  reg        buffer_half;
+  reg [35:0] buffer_line;
+  reg [3:0]  buffer_mask;
+
+  reg [1:0]  retire_wait;
+  reg        retire_urgent;
+
+  genvar j;
+  genvar w;
+
+  // Word selection
+  wire [15:0] pending_word;
+
+  generate
+    for (w = 0; w < 16; w = w + 1) begin : g_word
+      assign pending_word[w] = |pending[w*4 +: 4];
+    end
+  endgenerate
+
+  wire        buffer_empty    = buffer_mask == 4'd0;
+  wire [15:0] write_candidate = dirty & {16{~write_valid & ~select_valid}};
+  wire [15:0] count_candidate = pending_word & {16{buffer_empty & ~select_valid}};
+  wire        pick_write      = |write_candidate;
+  wire [15:0] candidate       = pick_write ? write_candidate : count_candidate;
+  wire        select          = |candidate;
+  wire [3:0]  pick            = first_of_sixteen(candidate);
+  wire        inject_match    = inject_valid & ({inject_slot, inject_line[5]} == pick) & (inject_line[2:0] == BANK_BITS);
+
+  assign dirty_clear    = (select & pick_write) ? (16'd1 << pick) : 16'd0;
+  assign inject_consume = select & pick_write & inject_match;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      select_valid <= 1'b0;
+    else
+      select_valid <= select;
+    if (select) begin
+      select_word       <= pick;
+      select_write      <= pick_write;
+      select_increment  <= buffer_empty & pending_word[pick];
+      select_flip       <= pick_write & inject_match;
+      select_flip_entry <= inject_line[4:3];
+      select_flip_check <= inject_check;
+    end
+  end
+
+  // Word read from the slot registers
+  // Invalid entries are written as all zeros, whatever their line field holds.
+  wire [2:0]  select_slot = select_word[3:1];
+  wire [63:0] word;
+  wire [35:0] word_line;
+  wire [3:0]  word_pending = pending[select_word*4 +: 4];
+
+  generate
+    for (j = 0; j < 4; j = j + 1) begin : g_entry
+      wire [9:0] raw;
+      wire [9:0] data;
+      wire [5:0] check;
+
+      assign raw  = entries[(select_word*4 + j)*10 +: 10];
+      assign data = raw[9] ? raw : 10'd0;
+
+      cbr_ecc16_encode u_encode (
+        .data  (data),
+        .check (check)
+      );
+
+      assign word[j*16 +: 16]    = {check ^ ((select_flip & (select_flip_entry == j)) ? select_flip_check : 6'd0), data};
+      assign word_line[j*9 +: 9] = raw[8:0];
+    end
+  endgenerate
+
+  wire write_clk;
+
+  cbr_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (select_valid & select_write),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always @(posedge write_clk) begin
+    write_slot    <= select_slot;
+    write_address <= {slot_versions[select_slot*7 +: 7], select_word[0]};
+    write_data    <= word;
+  end
+
+  // Port
+  wire write_go  = write_valid & ~fetch_hit & ~(retire_request & retire_urgent & ~write_urgent);
+  wire retire_go = retire_request & ~fetch_hit & ~write_go;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid   <= 1'b0;
+      write_wait    <= 2'd0;
+      write_urgent  <= 1'b0;
+      retire_wait   <= 2'd0;
+      retire_urgent <= 1'b0;
+    end else begin
+      write_valid   <= (select_valid & select_write) | (write_valid & ~write_go);
+      write_wait    <= (write_valid & ~write_go) ? (write_wait + {1'b0, write_wait != WAIT_LIMIT}) : 2'd0;
+      write_urgent  <= write_valid & ~write_go & (write_wait >= WAIT_LIMIT - 1);
+      retire_wait   <= (retire_request & ~retire_go) ? (retire_wait + {1'b0, retire_wait != WAIT_LIMIT}) : 2'd0;
+      retire_urgent <= retire_request & ~retire_go & (retire_wait >= WAIT_LIMIT - 1);
+    end
+  end
+
+  assign reserved     = write_urgent | retire_urgent;
+  assign retire_grant = retire_go;
+
+  cbr_sram_256x64 u_sram (
+    .clk   (clk),
+    .ce    (fetch_hit | write_go | retire_go),
+    .we    (write_go),
+    .addr  (fetch_hit ? fetch_address : (write_go ? write_address : retire_address)),
+    .wdata (write_data),
+    .rdata (rdata)
+  );
+
+  // Increment buffer
+  wire [3:0] buffer_pending = pending[{buffer_slot, buffer_half}*4 +: 4];
+  wire [3:0] buffer_live    = buffer_mask & buffer_pending;
+  wire [1:0] send_entry = first_of_four(buffer_live);
+
+  assign increment_valid     = |buffer_live;
+  assign increment_line      = buffer_line[send_entry*9 +: 9];
+  assign pending_clear_valid = increment_take;
+  assign pending_clear_slot  = buffer_slot;
+  assign pending_clear_line  = {buffer_half, send_entry, BANK_BITS};
+
+  wire buffer_load = select_valid & select_increment;
+  wire buffer_clk;
+
+  cbr_clock_gate u_buffer_gate (
+    .clk       (clk),
+    .enable    (buffer_load),
+    .scan_en   (scan_en),
+    .gated_clk (buffer_clk)
+  );
+
+  always @(posedge buffer_clk) begin
+    buffer_slot <= select_slot;
+    buffer_half <= select_word[0];
+    buffer_line <= word_line;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      buffer_mask <= 4'd0;
+    else if (buffer_load)
+      buffer_mask <= word_pending;
+    else
+      buffer_mask <= buffer_live & ~(increment_take ? (4'd1 << send_entry) : 4'd0);
+  end
+
+  // Slots with a word on its way to the map
+  generate
+    for (w = 0; w < 8; w = w + 1) begin : g_busy
+      assign busy_slots[w] = (select_valid & select_write & (select_slot == w)) |
+                             (write_valid & (write_slot == w));
+    end
+  endgenerate
+
+endmodule

@@ -1,0 +1,278 @@
+// ============================================================================
+// cbr_tracker.v  Draw tracker, binding counts and retire mask
+// ============================================================================
+
+module cbr_tracker (
+  input             clk,
+  input             rst_n,
+  input             scan_en,
+
+  // Done port
+  input             drw_done_valid,
+  input  [5:0]      drw_done_id,
+  output reg        dropped_event,
+
+  // Bind port
+  output reg        drw_bind_valid,
+  output reg [5:0]  drw_bind_id,
+  output reg [55:0] drw_bind_version,
+
+  // Begins from the issue stage
+  input             bind_push,
+  input  [5:0]      bind_id,
+  input  [55:0]     bind_versions,
+  output            bind_room,
+
+  // Slot state
+  input  [55:0]     slot_versions,
+  input  [7:0]      slot_clean,
+
+  // Versions
+  input             alloc_valid,
+  input  [6:0]      alloc_version,
+  output [127:0]    version_nonzero,
+  output            begin_count_pending,
+
+  // Retire mask
+  output reg        retire_valid,
+  output reg [6:0]  retire_version,
+  input             retire_take
+);
+
+  // Done pin register
+  reg       done_valid;
+  reg [5:0] done_id;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      done_valid <= 1'b0;
+    else
+      done_valid <= drw_done_valid;
+    done_id <= drw_done_id;
+  end
+
+  reg  [63:0] in_flight;
+  wire        done_hit = done_valid & in_flight[done_id];
+
+  // Bind queue
+  reg  [2:0]  queue_count;
+  reg  [1:0]  queue_head;
+  reg  [1:0]  queue_tail;
+  wire [61:0] queue_entry [0:3];
+
+  genvar e;
+
+  generate
+    for (e = 0; e < 4; e = e + 1) begin : g_queue
+      wire        entry_clk;
+      reg  [61:0] entry;
+
+      cbr_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (bind_push & (queue_tail == e)),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry <= {bind_id, bind_versions};
+      end
+
+      assign queue_entry[e] = entry;
+    end
+  endgenerate
+
+  wire [61:0] head          = queue_entry[queue_head];
+  wire [5:0]  head_id       = head[61:56];
+  wire [55:0] head_versions = head[55:0];
+  wire [7:0]  slot_ready;
+
+  // A slot that has moved on had every word of the bound version written first
+  generate
+    for (e = 0; e < 8; e = e + 1) begin : g_slot_ready
+      assign slot_ready[e] = (head_versions[e*7 +: 7] != slot_versions[e*7 +: 7]) | slot_clean[e];
+    end
+  endgenerate
+
+  wire bind_go = (queue_count != 3'd0) & ~in_flight[head_id] & (&slot_ready) & ~done_hit;
+
+  assign bind_room = queue_count != 3'd4;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 3'd0;
+      queue_head  <= 2'd0;
+      queue_tail  <= 2'd0;
+      in_flight   <= 64'd0;
+    end else begin
+      queue_count <= queue_count + {2'd0, bind_push} - {2'd0, bind_go};
+      queue_head  <= queue_head + {1'b0, bind_go};
+      queue_tail  <= queue_tail + {1'b0, bind_push};
+      in_flight   <= (in_flight & ~(done_hit ? (64'd1 << done_id) : 64'd0)) |
+                     (bind_go ? (64'd1 << head_id) : 64'd0);
+    end
+  end
+
+  // Bind output
+  wire bind_clk;
+
+  cbr_clock_gate u_bind_gate (
+    .clk       (clk),
+    .enable    (bind_go),
+    .scan_en   (scan_en),
+    .gated_clk (bind_clk)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      drw_bind_valid <= 1'b0;
+      dropped_event  <= 1'b0;
+    end else begin
+      drw_bind_valid <= bind_go;
+      dropped_event  <= done_valid & ~in_flight[done_id];
+    end
+  end
+
+  always @(posedge bind_clk) begin
+    drw_bind_id      <= head_id;
+    drw_bind_version <= head_versions;
+  end
+
+  // Tracker rows, written at the bind and read at the done
+  wire [27:0] row_low;
+  wire [27:0] row_high;
+
+  cbr_sram_64x28 u_slots_low (
+    .clk   (clk),
+    .ce    (done_hit | bind_go),
+    .we    (bind_go),
+    .addr  (done_hit ? done_id : head_id),
+    .wdata (head_versions[27:0]),
+    .rdata (row_low)
+  );
+
+  cbr_sram_64x28 u_slots_high (
+    .clk   (clk),
+    .ce    (done_hit | bind_go),
+    .we    (bind_go),
+    .addr  (done_hit ? done_id : head_id),
+    .wdata (head_versions[55:28]),
+    .rdata (row_high)
+  );
+
+  // Counted begins and dones
+  reg         begin_valid;
+  reg         done_read;
+  reg         done_count;
+  reg  [55:0] begin_versions;
+  reg  [55:0] done_versions;
+  wire        begin_clk;
+  wire        done_clk;
+
+  cbr_clock_gate u_begin_gate (
+    .clk       (clk),
+    .enable    (bind_push),
+    .scan_en   (scan_en),
+    .gated_clk (begin_clk)
+  );
+
+  cbr_clock_gate u_done_gate (
+    .clk       (clk),
+    .enable    (done_read),
+    .scan_en   (scan_en),
+    .gated_clk (done_clk)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      begin_valid <= 1'b0;
+      done_read   <= 1'b0;
+      done_count  <= 1'b0;
+    end else begin
+      begin_valid <= bind_push;
+      done_read   <= done_hit;
+      done_count  <= done_read;
+    end
+  end
+
+  always @(posedge begin_clk) begin
+    begin_versions <= bind_versions;
+  end
+
+  always @(posedge done_clk) begin
+    done_versions <= {row_high, row_low};
+  end
+
+  assign begin_count_pending = begin_valid;
+
+  // Binding counts
+  // One version belongs to one slot, so a begin or a done counts a version
+  // at most once.
+  reg  [127:0] increment;
+  reg  [127:0] decrement;
+  reg  [127:0] current;
+
+  integer slot;
+
+  always @(*) begin
+    increment = 128'd0;
+    decrement = 128'd0;
+    current   = 128'd0;
+    for (slot = 0; slot < 8; slot = slot + 1) begin
+      increment = increment | (128'd1 << begin_versions[slot*7 +: 7]);
+      decrement = decrement | (128'd1 << done_versions[slot*7 +: 7]);
+      current   = current | (128'd1 << slot_versions[slot*7 +: 7]);
+    end
+    increment = increment & {128{begin_valid}};
+    decrement = decrement & {128{done_count}};
+  end
+
+  genvar v;
+
+  generate
+    for (v = 0; v < 128; v = v + 1) begin : g_count
+      reg [6:0] count;
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          count <= 7'd0;
+        else if (increment[v] & ~decrement[v])
+          count <= count + 7'd1;
+        else if (decrement[v] & ~increment[v])
+          count <= count - 7'd1;
+      end
+
+      assign version_nonzero[v] = count != 7'd0;
+    end
+  endgenerate
+
+  // Retire mask
+  // A version that is no longer current and has no binding left retires.
+  // While a begin's increments are on their way nothing enters the mask.
+  reg  [127:0] in_use;
+  reg  [127:0] retire_mask;
+  wire [127:0] retire_set = in_use & ~current & ~version_nonzero & {128{~begin_valid}};
+  wire         retire_found;
+  wire [6:0]   retire_first;
+
+  cbr_find_first u_retire_first (
+    .mask  (retire_mask),
+    .found (retire_found),
+    .index (retire_first)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      in_use         <= {120'd0, 8'hff};
+      retire_mask    <= 128'd0;
+      retire_valid   <= 1'b0;
+      retire_version <= 7'd0;
+    end else begin
+      in_use         <= (in_use & ~retire_set) | (alloc_valid ? (128'd1 << alloc_version) : 128'd0);
+      retire_mask    <= (retire_mask | retire_set) & ~(retire_take ? (128'd1 << retire_version) : 128'd0);
+      retire_valid   <= retire_found & ~retire_take;
+      retire_version <= retire_first;
+    end
+  end
+
+endmodule
