@@ -29,11 +29,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=directed",
+      "+test=races",
+      "+test=models",
       "+test=random +seed=1",
+      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=ecc",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=workload",
       "+test=churn"
     ],
@@ -44,7 +47,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeram7_64x28"
   ],
   "platform": "asap7",
   "flow": {

@@ -41,11 +41,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=directed",
+      "+test=races",
+      "+test=models",
       "+test=random +seed=1",
+      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=ecc",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=workload",
       "+test=churn"
     ]
