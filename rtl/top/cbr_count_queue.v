@@ -20,8 +20,10 @@ module cbr_count_queue #(
   input  [17:0]    increment_line,
   output [1:0]     increment_take,
 
-  // Slot at the pins in the next cycle allows an increment channel command
-  input            slot_open,
+  // Channel turn: a retire decrement takes this cycle, and this queue was
+  // idle in the last one
+  input            decrement_send,
+  output reg       idle,
 
   // Retire fence
   output [2:0]     occupancy,
@@ -44,6 +46,7 @@ module cbr_count_queue #(
 
   // Queued commands go first. An increment goes only when the queue is empty,
   // so it never passes the set of a line that it counts.
+  wire       slot_open      = ~decrement_send;
   wire       queue_send     = slot_open & (count != 3'd0);
   wire       increment_send = slot_open & (count == 3'd0) & (|increment_valid);
   wire       from_second    = ~increment_valid[0];
@@ -73,7 +76,9 @@ module cbr_count_queue #(
       count  <= 3'd0;
       waited <= 4'd0;
       urgent <= 1'b0;
+      idle   <= 1'b0;
     end else begin
+      idle   <= (count == 3'd0) & ~(|increment_valid);
       count  <= base + {2'd0, push_set} + {2'd0, push_decrement};
       waited <= (increment_send | ~(|increment_valid)) ? 4'd0 : (waited + {3'd0, waited != 4'd15});
       urgent <= waited >= URGENT_WAIT;
@@ -95,8 +100,30 @@ module cbr_count_queue #(
     end
   end
 
-  assign room      = (count <= 3'd2) & ~urgent;
-  assign occupancy = count;
+  // Commands arriving on the next edge count as queued
+  wire [2:0] arriving = {2'd0, push_set} + {2'd0, push_decrement};
+
+  assign room      = ((count + arriving) <= 3'd2) & ~urgent;
+  assign occupancy = count + arriving;
   assign sent      = queue_send;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+`ifndef SYNTHESIS
+  // Checks start with the first reset
+  reg checked;
+
+  initial checked = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checked <= 1'b1;
+  end
+
+  queue_within_depth: assert property (@(posedge clk) disable iff (!rst_n || !checked)
+    count <= 3'd4 && !(decrement_send && (queue_send || increment_send)))
+    else $error("count queue holds %0d commands, or shares the channel with a decrement", count);
+`endif
 
 endmodule

@@ -41,25 +41,40 @@ module cbr_fetch_arb (
   end
 
   // Arbitration
-  reg turn;
+  // A candidate that lost a cycle already goes before a fresh one, so a fetch
+  // held by a lane slot or a map write is not held again by a later fetch of
+  // the other port. Candidates of equal age take turns.
+  reg       turn;
+  reg [1:0] waited;
 
   wire [2:0] bank0 = candidate_line[2:0];
   wire [2:0] bank1 = candidate_line[8:6];
   wire [1:0] part0 = bank0[1:0];
   wire [1:0] part1 = bank1[1:0];
 
-  wire eligible0 = candidate_valid[0] & ~lane_busy[{part0, bank0[2]}] & ~bank_reserved[bank0];
-  wire eligible1 = candidate_valid[1] & ~lane_busy[{part1, bank1[2]}] & ~bank_reserved[bank1];
+  // A reserved bank holds back only a fresh candidate, and a candidate that it
+  // held counts as fresh again, so the bank's own wait stays bounded.
+  wire free0     = candidate_valid[0] & ~lane_busy[{part0, bank0[2]}];
+  wire free1     = candidate_valid[1] & ~lane_busy[{part1, bank1[2]}];
+  wire eligible0 = free0 & (~bank_reserved[bank0] | waited[0]);
+  wire eligible1 = free1 & (~bank_reserved[bank1] | waited[1]);
+  wire [1:0] held_by_bank = {free1 & ~eligible1, free0 & ~eligible0};
   wire conflict  = eligible0 & eligible1 & (part0 == part1);
 
-  assign issue[0] = eligible0 & ~(conflict & turn);
-  assign issue[1] = eligible1 & ~(conflict & ~turn);
+  wire first1    = (waited[1] & ~waited[0]) | (~(waited[0] ^ waited[1]) & turn);
+
+  assign issue[0] = eligible0 & ~(conflict & first1);
+  assign issue[1] = eligible1 & ~(conflict & ~first1);
 
   always @(posedge clk) begin
-    if (!rst_n)
-      turn <= 1'b0;
-    else if (conflict)
-      turn <= ~turn;
+    if (!rst_n) begin
+      turn   <= 1'b0;
+      waited <= 2'd0;
+    end else begin
+      if (conflict)
+        turn <= ~first1;
+      waited <= candidate_valid & ~issue & ~held_by_bank;
+    end
   end
 
   // Map read
@@ -105,5 +120,28 @@ module cbr_fetch_arb (
       fq_entry[p*16 +: 16] <= bank_rdata[{read_lane[p], p[1:0], read_entry[p*2 +: 2], 4'd0} +: 16];
     end
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+`ifndef SYNTHESIS
+  // Checks start with the first reset
+  reg checked;
+
+  initial checked = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checked <= 1'b1;
+  end
+
+  one_fetch_per_partition: assert property (@(posedge clk) disable iff (!rst_n || !checked)
+    &issue |-> part0 != part1)
+    else $error("two fetches issued to partition %0d in one cycle", part0);
+
+  no_fetch_into_merge_slot: assert property (@(posedge clk) disable iff (!rst_n || !checked)
+    (~issue[0] | ~lane_busy[{part0, bank0[2]}]) & (~issue[1] | ~lane_busy[{part1, bank1[2]}]))
+    else $error("fetch issued into an announced merge slot");
+`endif
 
 endmodule

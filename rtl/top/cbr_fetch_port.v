@@ -19,8 +19,9 @@ module cbr_fetch_port (
   output [5:0]     candidate_line,
   input            issue,
 
-  // Accepted and not yet issued
-  output [1:0]     waiting
+  // Accepted and not yet issued, and accepted on the last edge
+  output [1:0]     waiting,
+  output           accepted
 );
 
   reg        port_valid;
@@ -75,5 +76,6 @@ module cbr_fetch_port (
   assign candidate_version = from_skid ? skid[0][12:6] : port_request[12:6];
   assign candidate_line    = from_skid ? skid[0][5:0] : port_request[5:0];
   assign waiting           = held + {1'b0, port_valid};
+  assign accepted          = port_valid;
 
 endmodule

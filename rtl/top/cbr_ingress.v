@@ -5,6 +5,7 @@
 module cbr_ingress (
   input            clk,
   input            rst_n,
+  input            entry_rst_n,
   input            scan_en,
 
   // Ports
@@ -25,38 +26,66 @@ module cbr_ingress (
   output [2:0]     look_slot,
   output [5:0]     look_line,
   output [5:0]     look_id,
+  output [7:0]     look_kept,
   input            look_take,
+
+  // Slot table events
+  input  [7:0]     bound_released,
+  input  [7:0]     version_renewed,
 
   // Issue side
   output [511:0]   head_data,
   output [63:0]    head_be,
-  input            head_pop
+  output           head_full,
+  input            head_pop,
+
+  // Entries not yet decided, and decisions a cycle late
+  output [2:0]     queued,
+  output           queue_write,
+  output           decided
 );
 
   // The entries are the pin registers. Every cycle with the ready high writes
   // one entry, an empty one when neither port is valid, so the ready needs no
-  // pin input and the queue stays in transfer order.
+  // pin input and the queue stays in transfer order. Seven entries cover the
+  // two lookup stages, the decision stage, the pop that reaches the ready two
+  // cycles late and the registered ready at the full rate.
+  localparam ENTRIES = 7;
+
   reg        ready;
-  reg [1:0]  write_pointer;
-  reg [1:0]  look_pointer;
-  reg [1:0]  head_pointer;
+  reg [1:0]  port_ready;
+  reg [2:0]  write_pointer;
+  reg [2:0]  look_pointer;
+  reg [2:0]  head_pointer;
   reg [2:0]  held;
   reg [2:0]  unlooked;
+  reg        look_taken;
+  reg        head_popped;
+  reg        head_freed;
 
-  reg        entry_update [0:3];
-  reg        entry_begin  [0:3];
-  reg [5:0]  entry_id     [0:3];
+  reg        entry_update [0:ENTRIES-1];
+  reg        entry_begin  [0:ENTRIES-1];
+  reg [5:0]  entry_id     [0:ENTRIES-1];
+  reg [7:0]  entry_kept   [0:ENTRIES-1];
+  reg        entry_full   [0:ENTRIES-1];
 
-  wire [511:0] entry_data [0:3];
-  wire [63:0]  entry_be   [0:3];
-  wire [2:0]   entry_slot [0:3];
-  wire [5:0]   entry_line [0:3];
+  wire [511:0] entry_data [0:ENTRIES-1];
+  wire [63:0]  entry_be   [0:ENTRIES-1];
+  wire [2:0]   entry_slot [0:ENTRIES-1];
+  wire [5:0]   entry_line [0:ENTRIES-1];
+
+  function [2:0] next_entry;
+    input [2:0] pointer;
+    begin
+      next_entry = (pointer == ENTRIES - 1) ? 3'd0 : pointer + 3'd1;
+    end
+  endfunction
 
   genvar e;
 
   // Update fields, gated
   generate
-    for (e = 0; e < 4; e = e + 1) begin : g_entry
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
       wire         entry_clk;
       wire         armed;
       reg  [511:0] data;
@@ -91,49 +120,118 @@ module cbr_ingress (
   integer index;
 
   always @(posedge clk) begin
-    for (index = 0; index < 4; index = index + 1) begin
-      if (!rst_n) begin
+    for (index = 0; index < ENTRIES; index = index + 1) begin
+      if (!entry_rst_n) begin
         entry_update[index] <= 1'b0;
         entry_begin[index]  <= 1'b0;
-      end else if (ready & (write_pointer == index[1:0])) begin
+      end else if (ready & (write_pointer == index[2:0])) begin
         entry_update[index] <= upd_valid;
         entry_begin[index]  <= drw_begin_valid;
       end
-      if (ready & (write_pointer == index[1:0]) & drw_begin_valid)
+      if (ready & (write_pointer == index[2:0]))
         entry_id[index] <= drw_begin_id;
     end
   end
 
-  // Pointers and ready
+  // Full-line flags, from the byte enables a cycle after the write, long
+  // before the entry is decided
   always @(posedge clk) begin
-    if (!rst_n) begin
-      ready         <= 1'b0;
-      write_pointer <= 2'd0;
-      look_pointer  <= 2'd0;
-      head_pointer  <= 2'd0;
-      held          <= 3'd0;
-      unlooked      <= 3'd0;
-    end else begin
-      ready         <= ({1'b0, held} + {3'd0, ready}) <= 4'd3;
-      write_pointer <= write_pointer + {1'b0, ready};
-      look_pointer  <= look_pointer + {1'b0, look_take};
-      head_pointer  <= head_pointer + {1'b0, head_pop};
-      held          <= held + {2'd0, ready} - {2'd0, head_pop};
-      unlooked      <= unlooked + {2'd0, ready} - {2'd0, look_take};
+    for (index = 0; index < ENTRIES; index = index + 1)
+      entry_full[index] <= &entry_be[index];
+  end
+
+  // Slots released by a done while an entry waits
+  // A done overtakes the entries queued before it, so an update that
+  // transferred while its version was bound must still see it bound. The mask
+  // starts empty at the write and forgets a slot that takes a new version.
+  always @(posedge clk) begin
+    for (index = 0; index < ENTRIES; index = index + 1) begin
+      if (ready & (write_pointer == index[2:0]))
+        entry_kept[index] <= 8'd0;
+      else
+        entry_kept[index] <= (entry_kept[index] | bound_released) & ~version_renewed;
     end
   end
 
-  assign upd_ready       = ready;
-  assign drw_begin_ready = ready;
+  // Pointers and ready
+  // A take and a pop from the issue stage are registered here and applied a
+  // cycle late, which keeps the issue decision off the pointers. Meanwhile
+  // the entry after a taken one is presented, and a popped entry is still
+  // counted as held. The count of held entries takes the pop once more
+  // registered, so the pins' ready is computed from registers beside it.
+  // The registers from the issue stage select last.
+  wire [2:0] look_index = look_taken ? next_entry(look_pointer) : look_pointer;
+  wire [2:0] look_next  = next_entry(look_pointer);
+  wire [2:0] head_index = head_popped ? next_entry(head_pointer) : head_pointer;
+  wire [2:0] head_next  = next_entry(head_pointer);
+  wire [3:0] filled     = {1'b0, held} + {3'd0, ready};
+  wire       room_kept  = filled <= ENTRIES - 1;
+  wire       room_freed = filled <= ENTRIES;
+  wire       ready_next = head_freed ? room_freed : room_kept;
 
-  assign look_valid  = unlooked != 3'd0;
-  assign look_update = entry_update[look_pointer];
-  assign look_begin  = entry_begin[look_pointer];
-  assign look_slot   = entry_slot[look_pointer];
-  assign look_line   = entry_line[look_pointer];
-  assign look_id     = entry_id[look_pointer];
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ready         <= 1'b0;
+      port_ready    <= 2'd0;
+      write_pointer <= 3'd0;
+      look_pointer  <= 3'd0;
+      head_pointer  <= 3'd0;
+      held          <= 3'd0;
+      unlooked      <= 3'd0;
+      look_taken    <= 1'b0;
+      head_popped   <= 1'b0;
+      head_freed    <= 1'b0;
+    end else begin
+      ready         <= ready_next;
+      port_ready    <= {2{ready_next}};
+      write_pointer <= ready ? next_entry(write_pointer) : write_pointer;
+      look_pointer  <= look_index;
+      head_pointer  <= head_index;
+      held          <= head_freed ? filled[2:0] - 3'd1 : filled[2:0];
+      unlooked      <= unlooked + {2'd0, ready} - {2'd0, look_taken};
+      look_taken    <= look_take;
+      head_popped   <= head_pop;
+      head_freed    <= head_popped;
+    end
+  end
 
-  assign head_data = entry_data[head_pointer];
-  assign head_be   = entry_be[head_pointer];
+  assign queued      = held;
+  assign queue_write = ready;
+  assign decided     = head_popped;
+
+  // The pins have their own copies of the ready, placed at the west edge
+  assign upd_ready       = port_ready[0];
+  assign drw_begin_ready = port_ready[1];
+
+  assign look_valid  = unlooked != {2'd0, look_taken};
+  assign look_update = look_taken ? entry_update[look_next] : entry_update[look_pointer];
+  assign look_begin  = look_taken ? entry_begin[look_next] : entry_begin[look_pointer];
+  assign look_slot   = look_taken ? entry_slot[look_next] : entry_slot[look_pointer];
+  assign look_line   = look_taken ? entry_line[look_next] : entry_line[look_pointer];
+  assign look_id     = look_taken ? entry_id[look_next] : entry_id[look_pointer];
+  assign look_kept   = look_taken ? entry_kept[look_next] : entry_kept[look_pointer];
+
+  assign head_data = head_popped ? entry_data[head_next] : entry_data[head_pointer];
+  assign head_be   = head_popped ? entry_be[head_next] : entry_be[head_pointer];
+  assign head_full = head_popped ? entry_full[head_next] : entry_full[head_pointer];
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+`ifndef SYNTHESIS
+  // Checks start with the first reset
+  reg checked;
+
+  initial checked = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checked <= 1'b1;
+  end
+
+  no_entry_overwritten: assert property (@(posedge clk) disable iff (!rst_n || !checked)
+    held <= ENTRIES && unlooked <= held)
+    else $error("ingress holds %0d entries, %0d not looked up", held, unlooked);
+`endif
 
 endmodule

@@ -25,6 +25,11 @@ module cbr_map_bank #(
   input  [5:0]     inject_check,
   output           inject_consume,
 
+  // Update of the last edge, whose line's increment is no longer pending
+  input            cancel_valid,
+  input  [2:0]     cancel_slot,
+  input  [5:0]     cancel_line,
+
   // Increments
   output           increment_valid,
   output [8:0]     increment_line,
@@ -72,9 +77,33 @@ module cbr_map_bank #(
     end
   endfunction
 
+  // Entry j and pending bits of the selected word, an AND-OR on the one-hot
+  // selection
+  function [9:0] read_entry;
+    input [15:0] onehot;
+    input integer entry;
+    integer position;
+    begin
+      read_entry = 10'd0;
+      for (position = 0; position < 16; position = position + 1)
+        read_entry = read_entry | ({10{onehot[position]}} & entries[(position*4 + entry)*10 +: 10]);
+    end
+  endfunction
+
+  function [3:0] read_pending;
+    input [15:0] onehot;
+    integer position;
+    begin
+      read_pending = 4'd0;
+      for (position = 0; position < 16; position = position + 1)
+        read_pending = read_pending | ({4{onehot[position]}} & pending[position*4 +: 4]);
+    end
+  endfunction
+
   // Selection state
   reg        select_valid;
   reg [3:0]  select_word;
+  reg [15:0] select_onehot;
   reg        select_write;
   reg        select_increment;
   reg        select_flip;
@@ -85,7 +114,8 @@ module cbr_map_bank #(
   reg        write_valid;
   reg [2:0]  write_slot;
   reg [7:0]  write_address;
-  reg [63:0] write_data;
+  reg [39:0] write_data;
+  reg [23:0] write_flip;
   reg [1:0]  write_wait;
   reg        write_urgent;
 
@@ -102,6 +132,8 @@ module cbr_map_bank #(
   genvar w;
 
   // Word selection
+  // The pick is kept one-hot for the flags and clears, and encoded only for
+  // the word register.
   wire [15:0] pending_word;
 
   generate
@@ -116,11 +148,15 @@ module cbr_map_bank #(
   wire        pick_write      = |write_candidate;
   wire [15:0] candidate       = pick_write ? write_candidate : count_candidate;
   wire        select          = |candidate;
+  wire [15:0] pick_onehot     = candidate & ~(candidate - 16'd1);
   wire [3:0]  pick            = first_of_sixteen(candidate);
-  wire        inject_match    = inject_valid & ({inject_slot, inject_line[5]} == pick) & (inject_line[2:0] == BANK_BITS);
+  wire [15:0] inject_onehot   = 16'd1 << {inject_slot, inject_line[5]};
+  wire        inject_match    = inject_valid & (|(pick_onehot & inject_onehot)) & (inject_line[2:0] == BANK_BITS);
 
-  assign dirty_clear    = (select & pick_write) ? (16'd1 << pick) : 16'd0;
-  assign inject_consume = select & pick_write & inject_match;
+  assign dirty_clear    = pick_write ? pick_onehot : 16'd0;
+  // The injection is consumed by the word's registered selection, a cycle
+  // after the match, and no other word of this bank is selected in between.
+  assign inject_consume = select_valid & select_flip;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -129,8 +165,9 @@ module cbr_map_bank #(
       select_valid <= select;
     if (select) begin
       select_word       <= pick;
+      select_onehot     <= pick_onehot;
       select_write      <= pick_write;
-      select_increment  <= buffer_empty & pending_word[pick];
+      select_increment  <= buffer_empty & (|(pick_onehot & pending_word));
       select_flip       <= pick_write & inject_match;
       select_flip_entry <= inject_line[4:3];
       select_flip_check <= inject_check;
@@ -140,26 +177,30 @@ module cbr_map_bank #(
   // Word read from the slot registers
   // Invalid entries are written as all zeros, whatever their line field holds.
   wire [2:0]  select_slot = select_word[3:1];
-  wire [63:0] word;
+  wire [39:0] word;
+  wire [23:0] word_flip;
+  wire [63:0] write_word;
   wire [35:0] word_line;
-  wire [3:0]  word_pending = pending[select_word*4 +: 4];
+  wire [3:0]  word_pending = read_pending(select_onehot);
 
   generate
     for (j = 0; j < 4; j = j + 1) begin : g_entry
       wire [9:0] raw;
-      wire [9:0] data;
       wire [5:0] check;
 
-      assign raw  = entries[(select_word*4 + j)*10 +: 10];
-      assign data = raw[9] ? raw : 10'd0;
+      assign raw = read_entry(select_onehot, j);
 
+      assign word[j*10 +: 10]     = raw[9] ? raw : 10'd0;
+      assign word_flip[j*6 +: 6]  = (select_flip & (select_flip_entry == j)) ? select_flip_check : 6'd0;
+      assign word_line[j*9 +: 9]  = raw[8:0];
+
+      // The check bits are encoded after the register, at the SRAM's input
       cbr_ecc16_encode u_encode (
-        .data  (data),
+        .data  (write_data[j*10 +: 10]),
         .check (check)
       );
 
-      assign word[j*16 +: 16]    = {check ^ ((select_flip & (select_flip_entry == j)) ? select_flip_check : 6'd0), data};
-      assign word_line[j*9 +: 9] = raw[8:0];
+      assign write_word[j*16 +: 16] = {check ^ write_flip[j*6 +: 6], write_data[j*10 +: 10]};
     end
   endgenerate
 
@@ -176,6 +217,7 @@ module cbr_map_bank #(
     write_slot    <= select_slot;
     write_address <= {slot_versions[select_slot*7 +: 7], select_word[0]};
     write_data    <= word;
+    write_flip    <= word_flip;
   end
 
   // Port
@@ -206,13 +248,18 @@ module cbr_map_bank #(
     .ce    (fetch_hit | write_go | retire_go),
     .we    (write_go),
     .addr  (fetch_hit ? fetch_address : (write_go ? write_address : retire_address)),
-    .wdata (write_data),
+    .wdata (write_word),
     .rdata (rdata)
   );
 
   // Increment buffer
-  wire [3:0] buffer_pending = pending[{buffer_slot, buffer_half}*4 +: 4];
-  wire [3:0] buffer_live    = buffer_mask & buffer_pending;
+  // The buffer keeps its own copy of the word's pending bits, loaded with the
+  // word and cleared by the update of the last edge, so the increment path
+  // starts at local registers. An update on the edge of a take sees it sent.
+  wire       cancel_word = cancel_valid & (cancel_slot == buffer_slot) & (cancel_line[5] == buffer_half) &
+                           (cancel_line[2:0] == BANK_BITS);
+  wire [3:0] cancelled   = cancel_word ? (4'd1 << cancel_line[4:3]) : 4'd0;
+  wire [3:0] buffer_live = buffer_mask & ~cancelled;
   wire [1:0] send_entry = first_of_four(buffer_live);
 
   assign increment_valid     = |buffer_live;
@@ -253,5 +300,38 @@ module cbr_map_bank #(
                              (write_valid & (write_slot == w));
     end
   endgenerate
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+`ifndef SYNTHESIS
+  // Checks start with the first reset
+  reg checked;
+
+  initial checked = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checked <= 1'b1;
+  end
+
+  // Background word writes and retire reads have a bounded wait
+  integer write_held;
+  integer retire_held;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_held  <= 0;
+      retire_held <= 0;
+    end else begin
+      write_held  <= (write_valid & ~write_go) ? write_held + 1 : 0;
+      retire_held <= (retire_request & ~retire_go) ? retire_held + 1 : 0;
+    end
+  end
+
+  bounded_write_wait: assert property (@(posedge clk) disable iff (!rst_n || !checked)
+    write_held < 4 * WAIT_LIMIT && retire_held < 4 * WAIT_LIMIT)
+    else $error("map bank %0d: a word write or retire read waited %0d cycles", BANK, write_held);
+`endif
 
 endmodule

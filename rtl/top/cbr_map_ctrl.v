@@ -14,18 +14,19 @@ module cbr_map_ctrl (
   input  [55:0]    slot_versions,
   output [127:0]   dirty_clear,
   output [511:0]   pending_clear,
-  output [7:0]     slot_clean,
+  output [7:0]     slot_bind_clean,
   output reg [7:0] slot_clean_q,
 
   // Issue stage
-  input  [2:0]     look_slot,
-  input  [5:0]     look_line,
-  output           look_cleared,
+  output [7:0]     clear_valid,
+  output [23:0]    clear_slot,
+  output [47:0]    clear_line,
   input  [2:0]     stage_slot,
   input  [5:0]     stage_line,
   output           stage_cleared,
   input            inject_set,
   input  [5:0]     inject_check,
+  input            update_valid,
 
   // Increments, bank b to the count queue of partition b mod 4
   output [7:0]     increment_valid,
@@ -62,9 +63,20 @@ module cbr_map_ctrl (
   end
 
   wire [63:0] busy_slots;
-  wire [7:0]  clear_valid;
-  wire [23:0] clear_slot;
-  wire [47:0] clear_line;
+
+  // Update of the last edge, for the increment buffers
+  reg        cancel_valid;
+  reg [2:0]  cancel_slot;
+  reg [5:0]  cancel_line;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      cancel_valid <= 1'b0;
+    else
+      cancel_valid <= update_valid;
+    cancel_slot <= stage_slot;
+    cancel_line <= stage_line;
+  end
 
   genvar b;
   genvar s;
@@ -107,6 +119,9 @@ module cbr_map_ctrl (
         .inject_line         (inject_line),
         .inject_check        (inject_check_q),
         .inject_consume      (inject_consume[b]),
+        .cancel_valid        (cancel_valid),
+        .cancel_slot         (cancel_slot),
+        .cancel_line         (cancel_line),
         .increment_valid     (increment_valid[b]),
         .increment_line      (increment_line[b*9 +: 9]),
         .increment_take      (increment_take[b]),
@@ -132,21 +147,20 @@ module cbr_map_ctrl (
     end
   endgenerate
 
-  // Pending bits of the lines being looked up and decided, cleared on this edge
-  wire [7:0] look_hit;
+  // Pending bit of the line being decided, cleared on this edge
   wire [7:0] stage_hit;
 
   generate
-    for (b = 0; b < 8; b = b + 1) begin : g_look
-      assign look_hit[b]  = clear_valid[b] & (clear_slot[b*3 +: 3] == look_slot) & (clear_line[b*6 +: 6] == look_line);
+    for (b = 0; b < 8; b = b + 1) begin : g_stage
       assign stage_hit[b] = clear_valid[b] & (clear_slot[b*3 +: 3] == stage_slot) & (clear_line[b*6 +: 6] == stage_line);
     end
   endgenerate
 
-  assign look_cleared  = |look_hit;
   assign stage_cleared = |stage_hit;
 
   // A slot is clean when no word of it is dirty or on its way to the map
+  wire [7:0] slot_clean;
+
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_clean
       wire [7:0] busy;
@@ -154,6 +168,10 @@ module cbr_map_ctrl (
         assign busy[b] = busy_slots[b*8 + s];
       end
       assign slot_clean[s] = ~(|slot_dirty[s*16 +: 16]) & ~(|busy);
+
+      // For the binds, from registers only: the copy of the last cycle, unless
+      // an update of the last edge made a word of the slot dirty since.
+      assign slot_bind_clean[s] = slot_clean_q[s] & ~(cancel_valid & (cancel_slot == s));
     end
   endgenerate
 

@@ -7,6 +7,8 @@ module cbr_retire (
   input             rst_n,
   input             scan_en,
   input  [1:0]      phase,
+  input  [3:0]      queue_idle,
+  output [3:0]      decrement_send,
 
   // Retire mask and free versions
   input             retire_valid,
@@ -49,6 +51,7 @@ module cbr_retire (
   // Every fetch accepted before the take reads the map first, every count
   // command queued before it leaves first, and the successor's increments are
   // all sent, so no decrement here can pass them on the way to a partition.
+  // The pending flags are registered, so they clear a cycle late.
   wire [7:0] successor_busy;
 
   genvar s;
@@ -59,6 +62,9 @@ module cbr_retire (
     end
   endgenerate
 
+  // The drained flags are registered, and cleared on the edge of a take, so
+  // the fence closes a cycle after the last fetch and command have left.
+  reg  drained;
   wire ports_drained  = (port_left[0] == 2'd0) & (port_left[1] == 2'd0);
   wire queues_drained = (queue_left[0] == 3'd0) & (queue_left[1] == 3'd0) &
                         (queue_left[2] == 3'd0) & (queue_left[3] == 3'd0);
@@ -72,11 +78,13 @@ module cbr_retire (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      busy   <= 1'b0;
-      fenced <= 1'b0;
+      busy    <= 1'b0;
+      fenced  <= 1'b0;
+      drained <= 1'b0;
     end else begin
-      busy   <= retire_take | (busy & ~finished);
-      fenced <= busy & ~finished & (fenced | (ports_drained & queues_drained & ~(|successor_busy)));
+      busy    <= retire_take | (busy & ~finished);
+      fenced  <= busy & ~finished & (fenced | (drained & ~(|successor_busy)));
+      drained <= ports_drained & queues_drained & ~retire_take;
     end
     if (retire_take)
       version <= retire_version;
@@ -126,7 +134,10 @@ module cbr_retire (
 
       assign capture = in_flight;
       assign tail    = word_head ^ words[0];
-      assign send    = (next_phase == p) & (words != 2'd0);
+      // A decrement goes in its partition's phase, and in any cycle after one
+      // in which the count queue had nothing to send.
+      assign send              = (words != 2'd0) & ((next_phase == p) | queue_idle[p]);
+      assign decrement_send[p] = send;
 
       cbr_clock_gate u_gate0 (
         .clk       (clk),
@@ -175,5 +186,26 @@ module cbr_retire (
       end
     end
   endgenerate
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+`ifndef SYNTHESIS
+  // Checks start with the first reset
+  reg checked;
+
+  initial checked = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checked <= 1'b1;
+  end
+
+  // Every fetch and count command accepted before the take goes first, so
+  // the row is read only once they have left
+  read_after_fence: assert property (@(posedge clk) disable iff (!rst_n || !checked)
+    (|part_request) |-> ports_drained & queues_drained)
+    else $error("retire of version %0d read its row before its fence", version);
+`endif
 
 endmodule

@@ -5,15 +5,18 @@
 module cbr_slot_table (
   input             clk,
   input             rst_n,
+  input  [7:0]      slot_rst_n,
   input             scan_en,
 
-  // Lookup for the issue stage
-  input  [2:0]      look_slot,
-  input  [5:0]      look_line,
-  output [9:0]      look_entry,
-  output            look_written,
-  output            look_pending,
-  output            look_bound,
+  // Reads for the lookup stage, one address copy for each map bank
+  input  [63:0]     look_slots,
+  input  [63:0]     look_words,
+  output [79:0]     bank_entries,
+  output [7:0]      bank_written,
+  output [7:0]      bank_pending,
+  output [7:0]      slot_bound,
+  output reg [7:0]  bound_released,
+  output reg [7:0]  version_renewed,
 
   // Update write
   input             write_valid,
@@ -24,7 +27,9 @@ module cbr_slot_table (
   input             write_new_line,
   input  [8:0]      write_storage_line,
 
-  // Binding state
+  // Binding state, and fetches accepted and returned on each port
+  input  [1:0]      fetch_accepted,
+  input  [1:0]      fetch_returned,
   input             begin_now,
   input             begin_count_pending,
   input  [127:0]    version_nonzero,
@@ -36,7 +41,6 @@ module cbr_slot_table (
   // Slot state
   output [55:0]     slot_versions,
   output [55:0]     slot_predecessors,
-  output [7:0]      slot_pending_any,
   output reg [7:0]  slot_pending_any_q,
   output [511:0]    slot_pending,
   output [127:0]    slot_dirty,
@@ -46,6 +50,7 @@ module cbr_slot_table (
   reg  [6:0]   version     [0:7];
   reg  [6:0]   predecessor [0:7];
   reg  [7:0]   bound;
+  wire [7:0]   pending_any;
   wire [511:0] written_flat;
   wire [511:0] entry_load;
 
@@ -56,7 +61,7 @@ module cbr_slot_table (
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_load_slot
       for (l = 0; l < 64; l = l + 1) begin : g_load_line
-        assign entry_load[s*64+l] = ~rst_n | (write_valid & write_new_line & (write_slot == s) & (write_line == l));
+        assign entry_load[s*64+l] = ~slot_rst_n[s] | (write_valid & write_new_line & (write_slot == s) & (write_line == l));
       end
     end
   endgenerate
@@ -76,7 +81,7 @@ module cbr_slot_table (
       );
 
       always @(posedge entry_clk) begin
-        if (!rst_n)
+        if (!slot_rst_n[s/64])
           valid <= 1'b0;
         else
           valid <= 1'b1;
@@ -110,7 +115,7 @@ module cbr_slot_table (
         assign valid_mask[l] = slot_entries[(s*64+l)*10+9];
       end
 
-      assign touched = ~rst_n | mine | (|pending_clear[s*64 +: 64]) | (|dirty_clear[s*16 +: 16]);
+      assign touched = ~slot_rst_n[s] | mine | (|pending_clear[s*64 +: 64]) | (|dirty_clear[s*16 +: 16]);
 
       cbr_clock_gate u_gate (
         .clk       (clk),
@@ -121,7 +126,7 @@ module cbr_slot_table (
 
       // Initial versions have all map words to write
       always @(posedge mask_clk) begin
-        if (!rst_n) begin
+        if (!slot_rst_n[s]) begin
           written <= 64'd0;
           pending <= 64'd0;
           dirty   <= 16'hffff;
@@ -139,7 +144,7 @@ module cbr_slot_table (
       assign written_flat[s*64 +: 64]  = written;
       assign slot_pending[s*64 +: 64]  = pending;
       assign slot_dirty[s*16 +: 16]    = dirty;
-      assign slot_pending_any[s]       = |pending;
+      assign pending_any[s]            = |pending;
       assign slot_versions[s*7 +: 7]     = version[s];
       assign slot_predecessors[s*7 +: 7] = predecessor[s];
     end
@@ -148,6 +153,78 @@ module cbr_slot_table (
   // Versions and bound flags
   // A bound flag is set at once by a begin and cleared a cycle late from the
   // binding counts, so a done may cost one extra version but never a lost one.
+  wire [7:0] renew;
+  reg  [7:0] holding;
+  wire [7:0] returned;
+  wire [7:0] releasing;
+  reg  [7:0] waiting;
+  reg  [5:0] accepted_count [0:1];
+  reg  [5:0] returned_count [0:1];
+  reg  [5:0] mark [0:15];
+
+  // Binding counts of the current versions, registered, so a slot's version
+  // is seen unbound a cycle late
+  integer current;
+
+  always @(posedge clk) begin
+    for (current = 0; current < 8; current = current + 1)
+      holding[current] <= version_nonzero[version[current]] | begin_count_pending;
+  end
+
+  // Fetch counts, wrapping; fewer than 32 fetches are ever out on a port
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_count[0] <= 6'd0;
+      accepted_count[1] <= 6'd0;
+      returned_count[0] <= 6'd0;
+      returned_count[1] <= 6'd0;
+    end else begin
+      accepted_count[0] <= accepted_count[0] + {5'd0, fetch_accepted[0]};
+      accepted_count[1] <= accepted_count[1] + {5'd0, fetch_accepted[1]};
+      returned_count[0] <= returned_count[0] + {5'd0, fetch_returned[0]};
+      returned_count[1] <= returned_count[1] + {5'd0, fetch_returned[1]};
+    end
+  end
+
+  // A done may come before the returns of fetches accepted ahead of it. When
+  // the last binding of a slot's version ends, the slot marks the fetch counts
+  // and stays bound until those fetches have returned, so no update merges in
+  // place into a line still being read.
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : g_bound
+      wire [5:0] ahead0 = mark[2*s] - returned_count[0];
+      wire [5:0] ahead1 = mark[2*s+1] - returned_count[1];
+
+      assign renew[s]     = write_valid & write_new_version & (write_slot == s);
+      assign returned[s]  = (ahead0 == 6'd0 | ahead0[5]) & (ahead1 == 6'd0 | ahead1[5]);
+      assign releasing[s] = bound[s] & ~renew[s] & ~holding[s] & ~begin_now & waiting[s] & returned[s];
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          waiting[s] <= 1'b0;
+        else
+          waiting[s] <= bound[s] & ~renew[s] & ~holding[s] & ~begin_now & ~releasing[s];
+        if (bound[s] & ~holding[s] & ~waiting[s]) begin
+          mark[2*s]   <= accepted_count[0];
+          mark[2*s+1] <= accepted_count[1];
+        end
+      end
+    end
+  endgenerate
+
+  // Bound flags cleared by a done, for requests queued before it
+  // Both events are registered and reach every queued request a cycle late,
+  // which keeps the issue decision and the binding counts off their paths.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      bound_released  <= 8'd0;
+      version_renewed <= 8'd0;
+    end else begin
+      bound_released  <= releasing;
+      version_renewed <= renew;
+    end
+  end
+
   integer slot;
 
   always @(posedge clk) begin
@@ -157,14 +234,11 @@ module cbr_slot_table (
         predecessor[slot] <= slot[6:0];
         bound[slot]       <= 1'b0;
       end else begin
-        if (write_valid & write_new_version & (write_slot == slot[2:0])) begin
+        if (renew[slot]) begin
           version[slot]     <= write_version;
           predecessor[slot] <= version[slot];
         end
-        bound[slot] <= begin_now |
-                       (bound[slot] &
-                        ~(write_valid & write_new_version & (write_slot == slot[2:0])) &
-                        (version_nonzero[version[slot]] | begin_count_pending));
+        bound[slot] <= begin_now | (bound[slot] & ~renew[slot] & (holding[slot] | ~releasing[slot]));
       end
     end
   end
@@ -173,13 +247,41 @@ module cbr_slot_table (
     if (!rst_n)
       slot_pending_any_q <= 8'd0;
     else
-      slot_pending_any_q <= slot_pending_any;
+      slot_pending_any_q <= pending_any;
   end
 
-  // Lookup
-  assign look_entry   = slot_entries[{look_slot, look_line}*10 +: 10];
-  assign look_written = written_flat[{look_slot, look_line}];
-  assign look_pending = slot_pending[{look_slot, look_line}];
-  assign look_bound   = bound[look_slot];
+  // Bank reads
+  // Line l has its entry beside map bank l mod 8, so each bank reads the
+  // looked-up slot's line among its own 64 entries, from its own decoded copy
+  // of the address, and only the second lookup stage crosses the column.
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : g_read
+      reg  [9:0]  entry;
+      reg         written;
+      reg         pending;
+      integer     place;
+      integer     index;
+      reg         hit;
+
+      always @(*) begin
+        entry   = 10'd0;
+        written = 1'b0;
+        pending = 1'b0;
+        for (place = 0; place < 64; place = place + 1) begin
+          index   = (place / 8) * 64 + (place % 8) * 8 + s;
+          hit     = look_slots[s*8 + place/8] & look_words[s*8 + place%8];
+          entry   = entry | ({10{hit}} & slot_entries[index*10 +: 10]);
+          written = written | (hit & written_flat[index]);
+          pending = pending | (hit & slot_pending[index]);
+        end
+      end
+
+      assign bank_entries[s*10 +: 10] = entry;
+      assign bank_written[s]          = written;
+      assign bank_pending[s]          = pending;
+    end
+  endgenerate
+
+  assign slot_bound = bound;
 
 endmodule

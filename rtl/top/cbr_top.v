@@ -63,10 +63,22 @@ module cbr_top (
   // Resets and phase
   // ==========================================================================
 
-  wire       core_rst_n;
-  reg        part_rst_n;
-  reg  [1:0] phase;
-  wire [1:0] next_phase = phase + 2'd1;
+  // Reset tree
+  // The synchronized reset is registered again for each column and for the
+  // partitions, then once more on each branch (a column, a partition), then
+  // for each unit or each part of a large unit. No register drives more than
+  // a few hundred resets, and no branch spans the die in one cycle. Every
+  // leaf is three edges behind the synchronizer, the partitions' reset pins
+  // included, so all units leave reset together.
+  wire        core_rst_n;
+  wire [2:0]  region_rst_n;
+  wire [1:0]  column_rst_n;
+  wire [3:0]  group_rst_n;
+  wire [16:0] west_rst_n;
+  wire [13:0] east_rst_n;
+  wire [3:0]  part_rst_n;
+  reg  [1:0]  phase;
+  wire [1:0]  next_phase = phase + 2'd1;
 
   cbr_reset_sync #(
     .STAGES (3)
@@ -76,10 +88,71 @@ module cbr_top (
     .rst_n       (core_rst_n)
   );
 
+  cbr_reset_copies #(
+    .COPIES (3)
+  ) u_reset_regions (
+    .clk        (clk),
+    .reset_in_n (core_rst_n),
+    .rst_n      (region_rst_n)
+  );
+
+  cbr_reset_copies #(
+    .COPIES (1)
+  ) u_reset_west_column (
+    .clk        (clk),
+    .reset_in_n (region_rst_n[0]),
+    .rst_n      (column_rst_n[0])
+  );
+
+  cbr_reset_copies #(
+    .COPIES (1)
+  ) u_reset_east_column (
+    .clk        (clk),
+    .reset_in_n (region_rst_n[1]),
+    .rst_n      (column_rst_n[1])
+  );
+
+  cbr_reset_copies #(
+    .COPIES (4)
+  ) u_reset_part_groups (
+    .clk        (clk),
+    .reset_in_n (region_rst_n[2]),
+    .rst_n      (group_rst_n)
+  );
+
+  cbr_reset_copies #(
+    .COPIES (17)
+  ) u_reset_west (
+    .clk        (clk),
+    .reset_in_n (column_rst_n[0]),
+    .rst_n      (west_rst_n)
+  );
+
+  cbr_reset_copies #(
+    .COPIES (14)
+  ) u_reset_east (
+    .clk        (clk),
+    .reset_in_n (column_rst_n[1]),
+    .rst_n      (east_rst_n)
+  );
+
+  genvar part_index;
+
+  generate
+    for (part_index = 0; part_index < 4; part_index = part_index + 1) begin : g_reset_part
+      cbr_reset_copies #(
+        .COPIES (1)
+      ) u_reset_part (
+        .clk        (clk),
+        .reset_in_n (group_rst_n[part_index]),
+        .rst_n      (part_rst_n[part_index])
+      );
+    end
+  endgenerate
+
   // Count channel phase, a cycle count from reset
   always @(posedge clk) begin
-    part_rst_n <= core_rst_n;
-    if (!core_rst_n)
+    if (!west_rst_n[15])
       phase <= 2'd0;
     else
       phase <= next_phase;
@@ -99,16 +172,28 @@ module cbr_top (
   wire [2:0]   look_slot;
   wire [5:0]   look_line;
   wire [5:0]   look_id;
+  wire [7:0]   look_kept;
+  wire [63:0]  look_slots;
+  wire [63:0]  look_words;
   wire         look_take;
   wire [511:0] head_data;
   wire [63:0]  head_be;
+  wire         head_full;
   wire         head_pop;
+  wire [2:0]   queued;
+  wire         queue_write;
+  wire         decided;
 
   // Slot table
-  wire [9:0]    look_entry;
-  wire          look_written;
-  wire          look_pending;
-  wire          look_bound;
+  wire [79:0]   bank_entries;
+  wire [7:0]    bank_written;
+  wire [7:0]    bank_pending;
+  wire [7:0]    slot_bound;
+  wire [7:0]    clear_valid;
+  wire [23:0]   clear_slot;
+  wire [47:0]   clear_line;
+  wire [7:0]    bound_released;
+  wire [7:0]    version_renewed;
   wire          write_valid;
   wire [2:0]    write_slot;
   wire [5:0]    write_line;
@@ -123,14 +208,12 @@ module cbr_top (
   wire [127:0]  dirty_clear;
   wire [55:0]   slot_versions;
   wire [55:0]   slot_predecessors;
-  wire [7:0]    slot_pending_any;
   wire [7:0]    slot_pending_any_q;
   wire [511:0]  slot_pending;
   wire [127:0]  slot_dirty;
   wire [5119:0] slot_entries;
-  wire [7:0]    slot_clean;
+  wire [7:0]    slot_bind_clean;
   wire [7:0]    slot_clean_q;
-  wire          look_cleared;
   wire          stage_cleared;
   wire [2:0]    stage_slot;
   wire [5:0]    stage_line;
@@ -139,6 +222,7 @@ module cbr_top (
   wire        free_valid;
   wire [6:0]  free_version;
   wire        version_take;
+  wire        version_wait;
   wire        release_valid;
   wire [6:0]  release_version;
   wire [7:0]  pool_avail;
@@ -156,6 +240,8 @@ module cbr_top (
   wire [7:0]  increment_valid;
   wire [71:0] increment_line;
   wire [7:0]  increment_take;
+  wire [3:0]  queue_idle;
+  wire [3:0]  decrement_send;
 
   // Draws
   wire        bind_room;
@@ -165,6 +251,7 @@ module cbr_top (
   wire        retire_valid;
   wire [6:0]  retire_version;
   wire        retire_take;
+  wire [127:0] retire_entering;
   wire        dropped_event;
 
   // Injection
@@ -182,6 +269,7 @@ module cbr_top (
   wire [11:0]  candidate_line;
   wire [1:0]   issue;
   wire [3:0]   port_waiting;
+  wire [1:0]   port_accepted;
   wire [7:0]   fetch_hit;
   wire [63:0]  fetch_address;
   wire [7:0]   retire_request;
@@ -200,13 +288,13 @@ module cbr_top (
   wire [3:0]    fr_err;
   wire [7:0]    lb_busy;
   wire [3:0]    mq_valid;
-  wire [8:0]    mq_line;
-  wire          mq_new;
-  wire [15:0]   mq_entry;
-  wire          mq_full;
+  wire [35:0]   mq_line;
+  wire [3:0]    mq_new;
+  wire [63:0]   mq_entry;
+  wire [3:0]    mq_full;
   wire [511:0]  mq_data;
   wire [63:0]   mq_be;
-  wire [15:0]   mq_flip;
+  wire [63:0]   mq_flip;
   wire [7:0]    mq_ready;
   wire [3:0]    ri_valid;
   wire [7:0]    ri_op;
@@ -236,7 +324,8 @@ module cbr_top (
 
   cbr_ingress u_ingress (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (west_rst_n[0]),
+    .entry_rst_n     (west_rst_n[16]),
     .scan_en         (scan_en),
     .upd_valid       (upd_valid),
     .upd_slot        (upd_slot),
@@ -253,22 +342,32 @@ module cbr_top (
     .look_slot       (look_slot),
     .look_line       (look_line),
     .look_id         (look_id),
+    .look_kept       (look_kept),
     .look_take       (look_take),
+    .bound_released  (bound_released),
+    .version_renewed (version_renewed),
     .head_data       (head_data),
     .head_be         (head_be),
-    .head_pop        (head_pop)
+    .head_full       (head_full),
+    .head_pop        (head_pop),
+    .queued          (queued),
+    .queue_write     (queue_write),
+    .decided         (decided)
   );
 
   cbr_slot_table u_slot_table (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (west_rst_n[2]),
+    .slot_rst_n          (west_rst_n[10:3]),
     .scan_en             (scan_en),
-    .look_slot           (look_slot),
-    .look_line           (look_line),
-    .look_entry          (look_entry),
-    .look_written        (look_written),
-    .look_pending        (look_pending),
-    .look_bound          (look_bound),
+    .look_slots          (look_slots),
+    .look_words          (look_words),
+    .bank_entries        (bank_entries),
+    .bank_written        (bank_written),
+    .bank_pending        (bank_pending),
+    .slot_bound          (slot_bound),
+    .bound_released      (bound_released),
+    .version_renewed     (version_renewed),
     .write_valid         (write_valid),
     .write_slot          (write_slot),
     .write_line          (write_line),
@@ -276,6 +375,8 @@ module cbr_top (
     .write_version       (write_version),
     .write_new_line      (write_new_line),
     .write_storage_line  (write_storage_line),
+    .fetch_accepted      (port_accepted),
+    .fetch_returned      ({fch1_ret_valid, fch0_ret_valid}),
     .begin_now           (begin_now),
     .begin_count_pending (begin_count_pending),
     .version_nonzero     (version_nonzero),
@@ -283,7 +384,6 @@ module cbr_top (
     .dirty_clear         (dirty_clear),
     .slot_versions       (slot_versions),
     .slot_predecessors   (slot_predecessors),
-    .slot_pending_any    (slot_pending_any),
     .slot_pending_any_q  (slot_pending_any_q),
     .slot_pending        (slot_pending),
     .slot_dirty          (slot_dirty),
@@ -292,7 +392,7 @@ module cbr_top (
 
   cbr_update_issue u_update_issue (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (west_rst_n[1]),
     .scan_en            (scan_en),
     .look_valid         (look_valid),
     .look_update        (look_update),
@@ -300,15 +400,23 @@ module cbr_top (
     .look_slot          (look_slot),
     .look_line          (look_line),
     .look_id            (look_id),
+    .look_kept          (look_kept),
     .look_take          (look_take),
     .head_data          (head_data),
     .head_be            (head_be),
+    .head_full          (head_full),
     .head_pop           (head_pop),
-    .look_entry         (look_entry),
-    .look_written       (look_written),
-    .look_pending       (look_pending),
-    .look_cleared       (look_cleared),
-    .look_bound         (look_bound),
+    .look_slots         (look_slots),
+    .look_words         (look_words),
+    .bank_entries       (bank_entries),
+    .bank_written       (bank_written),
+    .bank_pending       (bank_pending),
+    .slot_bound         (slot_bound),
+    .clear_valid        (clear_valid),
+    .clear_slot         (clear_slot),
+    .clear_line         (clear_line),
+    .bound_released     (bound_released),
+    .version_renewed    (version_renewed),
     .slot_versions      (slot_versions),
     .slot_clean_q       (slot_clean_q),
     .slot_pending_any_q (slot_pending_any_q),
@@ -326,6 +434,7 @@ module cbr_top (
     .free_valid         (free_valid),
     .free_version       (free_version),
     .version_take       (version_take),
+    .version_wait       (version_wait),
     .pool_avail         (pool_avail),
     .pool_line          (pool_line),
     .pool_pop           (pool_pop),
@@ -358,18 +467,24 @@ module cbr_top (
   );
 
   cbr_version_alloc u_version_alloc (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .take            (version_take),
-    .release_valid   (release_valid),
-    .release_version (release_version),
-    .free_valid      (free_valid),
-    .free_version    (free_version)
+    .clk              (clk),
+    .rst_n            (west_rst_n[11]),
+    .quarantine_rst_n (west_rst_n[12]),
+    .take             (version_take),
+    .release_valid    (release_valid),
+    .release_version  (release_version),
+    .retire_set       (retire_entering),
+    .queued           (queued),
+    .queue_write      (queue_write),
+    .decided          (decided),
+    .starving         (version_wait),
+    .free_valid       (free_valid),
+    .free_version     (free_version)
   );
 
   cbr_line_pools u_line_pools (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (west_rst_n[13]),
     .scan_en      (scan_en),
     .fl_valid     (fl_valid),
     .fl_line      (fl_line),
@@ -391,7 +506,7 @@ module cbr_top (
 
       cbr_count_queue u_count_queue (
         .clk             (clk),
-        .rst_n           (core_rst_n),
+        .rst_n           (west_rst_n[14]),
         .push_set        (push_set[p]),
         .set_line        (set_line),
         .push_decrement  (push_decrement[p]),
@@ -400,7 +515,8 @@ module cbr_top (
         .increment_valid ({increment_valid[p+4], increment_valid[p]}),
         .increment_line  ({increment_line[(p+4)*9 +: 9], increment_line[p*9 +: 9]}),
         .increment_take  (take),
-        .slot_open       (next_phase != p),
+        .decrement_send  (decrement_send[p]),
+        .idle            (queue_idle[p]),
         .occupancy       (queue_occupancy[p*3 +: 3]),
         .sent            (queue_sent[p]),
         .ri_valid        (ri_valid[p]),
@@ -419,7 +535,7 @@ module cbr_top (
 
   cbr_fetch_port u_fetch_port0 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (east_rst_n[0]),
     .scan_en           (scan_en),
     .req_valid         (fch0_req_valid),
     .req_version       (fch0_req_version),
@@ -429,12 +545,13 @@ module cbr_top (
     .candidate_version (candidate_version[6:0]),
     .candidate_line    (candidate_line[5:0]),
     .issue             (issue[0]),
-    .waiting           (port_waiting[1:0])
+    .waiting           (port_waiting[1:0]),
+    .accepted          (port_accepted[0])
   );
 
   cbr_fetch_port u_fetch_port1 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (east_rst_n[1]),
     .scan_en           (scan_en),
     .req_valid         (fch1_req_valid),
     .req_version       (fch1_req_version),
@@ -444,12 +561,13 @@ module cbr_top (
     .candidate_version (candidate_version[13:7]),
     .candidate_line    (candidate_line[11:6]),
     .issue             (issue[1]),
-    .waiting           (port_waiting[3:2])
+    .waiting           (port_waiting[3:2]),
+    .accepted          (port_accepted[1])
   );
 
   cbr_fetch_arb u_fetch_arb (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (east_rst_n[2]),
     .candidate_valid   (candidate_valid),
     .candidate_version (candidate_version),
     .candidate_line    (candidate_line),
@@ -466,7 +584,7 @@ module cbr_top (
 
   cbr_map_ctrl u_map_ctrl (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (east_rst_n[3]),
     .scan_en         (scan_en),
     .slot_dirty      (slot_dirty),
     .slot_pending    (slot_pending),
@@ -474,15 +592,16 @@ module cbr_top (
     .slot_versions   (slot_versions),
     .dirty_clear     (dirty_clear),
     .pending_clear   (pending_clear),
-    .slot_clean      (slot_clean),
+    .slot_bind_clean (slot_bind_clean),
     .slot_clean_q    (slot_clean_q),
-    .look_slot       (look_slot),
-    .look_line       (look_line),
-    .look_cleared    (look_cleared),
+    .clear_valid     (clear_valid),
+    .clear_slot      (clear_slot),
+    .clear_line      (clear_line),
     .stage_slot      (stage_slot),
     .stage_line      (stage_line),
     .stage_cleared   (stage_cleared),
     .inject_set      (map_inject_set),
+    .update_valid    (write_valid),
     .inject_check    (map_inject_check),
     .increment_valid (increment_valid),
     .increment_line  (increment_line),
@@ -498,7 +617,7 @@ module cbr_top (
 
   cbr_crossbar u_crossbar (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (east_rst_n[4]),
     .scan_en        (scan_en),
     .fr_valid       (fr_valid),
     .fr_port        (fr_port),
@@ -518,7 +637,9 @@ module cbr_top (
 
   cbr_tracker u_tracker (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (east_rst_n[5]),
+    .count_rst_n         (east_rst_n[9:6]),
+    .mask_rst_n          (east_rst_n[13]),
     .scan_en             (scan_en),
     .drw_done_valid      (drw_done_valid),
     .drw_done_id         (drw_done_id),
@@ -531,21 +652,24 @@ module cbr_top (
     .bind_versions       (bind_versions),
     .bind_room           (bind_room),
     .slot_versions       (slot_versions),
-    .slot_clean          (slot_clean),
+    .slot_clean          (slot_bind_clean),
     .alloc_valid         (version_take),
     .alloc_version       (free_version),
     .version_nonzero     (version_nonzero),
     .begin_count_pending (begin_count_pending),
     .retire_valid        (retire_valid),
     .retire_version      (retire_version),
-    .retire_take         (retire_take)
+    .retire_take         (retire_take),
+    .retire_entering     (retire_entering)
   );
 
   cbr_retire u_retire (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (east_rst_n[10]),
     .scan_en           (scan_en),
     .phase             (phase),
+    .queue_idle        (queue_idle),
+    .decrement_send    (decrement_send),
     .retire_valid      (retire_valid),
     .retire_version    (retire_version),
     .retire_take       (retire_take),
@@ -555,7 +679,7 @@ module cbr_top (
     .port_issue        (issue),
     .queue_occupancy   (queue_occupancy),
     .queue_sent        (queue_sent),
-    .slot_pending_any  (slot_pending_any),
+    .slot_pending_any  (slot_pending_any_q),
     .slot_predecessors (slot_predecessors),
     .retire_request    (retire_request),
     .retire_address    (retire_address),
@@ -571,7 +695,7 @@ module cbr_top (
 
   cbr_part u_part0 (
     .clk              (clk),
-    .rst_n            (part_rst_n),
+    .rst_n            (part_rst_n[0]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[15:8]),
     .scan_out         (scan_out[15:8]),
@@ -584,13 +708,13 @@ module cbr_top (
     .fr_err           (fr_err[0]),
     .lb_busy          (lb_busy[1:0]),
     .mq_valid         (mq_valid[0]),
-    .mq_line          (mq_line),
-    .mq_new           (mq_new),
-    .mq_entry         (mq_entry),
-    .mq_full          (mq_full),
+    .mq_line          (mq_line[8:0]),
+    .mq_new           (mq_new[0]),
+    .mq_entry         (mq_entry[15:0]),
+    .mq_full          (mq_full[0]),
     .mq_data          (mq_data),
     .mq_be            (mq_be),
-    .mq_flip          (mq_flip),
+    .mq_flip          (mq_flip[15:0]),
     .mq_ready         (mq_ready[1:0]),
     .ri_valid         (ri_valid[0]),
     .ri_op            (ri_op[1:0]),
@@ -608,7 +732,7 @@ module cbr_top (
 
   cbr_part u_part1 (
     .clk              (clk),
-    .rst_n            (part_rst_n),
+    .rst_n            (part_rst_n[1]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[23:16]),
     .scan_out         (scan_out[23:16]),
@@ -621,13 +745,13 @@ module cbr_top (
     .fr_err           (fr_err[1]),
     .lb_busy          (lb_busy[3:2]),
     .mq_valid         (mq_valid[1]),
-    .mq_line          (mq_line),
-    .mq_new           (mq_new),
-    .mq_entry         (mq_entry),
-    .mq_full          (mq_full),
+    .mq_line          (mq_line[17:9]),
+    .mq_new           (mq_new[1]),
+    .mq_entry         (mq_entry[31:16]),
+    .mq_full          (mq_full[1]),
     .mq_data          (mq_data),
     .mq_be            (mq_be),
-    .mq_flip          (mq_flip),
+    .mq_flip          (mq_flip[31:16]),
     .mq_ready         (mq_ready[3:2]),
     .ri_valid         (ri_valid[1]),
     .ri_op            (ri_op[3:2]),
@@ -645,7 +769,7 @@ module cbr_top (
 
   cbr_part u_part2 (
     .clk              (clk),
-    .rst_n            (part_rst_n),
+    .rst_n            (part_rst_n[2]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[31:24]),
     .scan_out         (scan_out[31:24]),
@@ -658,13 +782,13 @@ module cbr_top (
     .fr_err           (fr_err[2]),
     .lb_busy          (lb_busy[5:4]),
     .mq_valid         (mq_valid[2]),
-    .mq_line          (mq_line),
-    .mq_new           (mq_new),
-    .mq_entry         (mq_entry),
-    .mq_full          (mq_full),
+    .mq_line          (mq_line[26:18]),
+    .mq_new           (mq_new[2]),
+    .mq_entry         (mq_entry[47:32]),
+    .mq_full          (mq_full[2]),
     .mq_data          (mq_data),
     .mq_be            (mq_be),
-    .mq_flip          (mq_flip),
+    .mq_flip          (mq_flip[47:32]),
     .mq_ready         (mq_ready[5:4]),
     .ri_valid         (ri_valid[2]),
     .ri_op            (ri_op[5:4]),
@@ -682,7 +806,7 @@ module cbr_top (
 
   cbr_part u_part3 (
     .clk              (clk),
-    .rst_n            (part_rst_n),
+    .rst_n            (part_rst_n[3]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[39:32]),
     .scan_out         (scan_out[39:32]),
@@ -695,13 +819,13 @@ module cbr_top (
     .fr_err           (fr_err[3]),
     .lb_busy          (lb_busy[7:6]),
     .mq_valid         (mq_valid[3]),
-    .mq_line          (mq_line),
-    .mq_new           (mq_new),
-    .mq_entry         (mq_entry),
-    .mq_full          (mq_full),
+    .mq_line          (mq_line[35:27]),
+    .mq_new           (mq_new[3]),
+    .mq_entry         (mq_entry[63:48]),
+    .mq_full          (mq_full[3]),
     .mq_data          (mq_data),
     .mq_be            (mq_be),
-    .mq_flip          (mq_flip),
+    .mq_flip          (mq_flip[63:48]),
     .mq_ready         (mq_ready[7:6]),
     .ri_valid         (ri_valid[3]),
     .ri_op            (ri_op[7:6]),
@@ -723,7 +847,7 @@ module cbr_top (
 
   cbr_status_sum u_status_sum (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (east_rst_n[11]),
     .st_corrected         (st_corrected),
     .st_uncorrectable     (st_uncorrectable),
     .st_lost              (st_lost),
@@ -749,7 +873,7 @@ module cbr_top (
     .ring_out_addr        (ring_out_addr),
     .ring_out_data        (ring_out_data),
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (east_rst_n[12]),
     .scan_en              (scan_en),
     .corrected_events     (corrected_events),
     .uncorrectable_events (uncorrectable_events),

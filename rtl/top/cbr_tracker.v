@@ -5,6 +5,8 @@
 module cbr_tracker (
   input             clk,
   input             rst_n,
+  input  [3:0]      count_rst_n,
+  input             mask_rst_n,
   input             scan_en,
 
   // Done port
@@ -21,7 +23,7 @@ module cbr_tracker (
   input             bind_push,
   input  [5:0]      bind_id,
   input  [55:0]     bind_versions,
-  output            bind_room,
+  output reg        bind_room,
 
   // Slot state
   input  [55:0]     slot_versions,
@@ -36,7 +38,8 @@ module cbr_tracker (
   // Retire mask
   output reg        retire_valid,
   output reg [6:0]  retire_version,
-  input             retire_take
+  input             retire_take,
+  output [127:0]    retire_entering
 );
 
   // Done pin register
@@ -57,6 +60,7 @@ module cbr_tracker (
   // Bind queue
   reg  [2:0]  queue_count;
   reg  [1:0]  queue_head;
+  reg  [3:0]  head_select;
   reg  [1:0]  queue_tail;
   wire [61:0] queue_entry [0:3];
 
@@ -85,28 +89,62 @@ module cbr_tracker (
   wire [61:0] head          = queue_entry[queue_head];
   wire [5:0]  head_id       = head[61:56];
   wire [55:0] head_versions = head[55:0];
-  wire [7:0]  slot_ready;
 
-  // A slot that has moved on had every word of the bound version written first
+  // A slot that has moved on had every word of the bound version written first.
+  // The clean flags come from registers, so they lag by a cycle. Each entry
+  // finds its own readiness, and the head's is selected after the register.
+  wire [3:0] entry_ready;
+
   generate
-    for (e = 0; e < 8; e = e + 1) begin : g_slot_ready
-      assign slot_ready[e] = (head_versions[e*7 +: 7] != slot_versions[e*7 +: 7]) | slot_clean[e];
+    for (e = 0; e < 4; e = e + 1) begin : g_entry_ready
+      wire [7:0] slot_ready;
+      genvar k;
+      for (k = 0; k < 8; k = k + 1) begin : g_slot
+        assign slot_ready[k] = (queue_entry[e][k*7 +: 7] != slot_versions[k*7 +: 7]) | slot_clean[k];
+      end
+      assign entry_ready[e] = ~in_flight[queue_entry[e][61:56]] & (&slot_ready);
     end
   endgenerate
 
-  wire bind_go = (queue_count != 3'd0) & ~in_flight[head_id] & (&slot_ready) & ~done_hit;
+  // Readiness of the head is registered. It only rises while one begin is at
+  // the head, so it is used when that begin was already the head in the last
+  // cycle.
+  reg  [3:0] ready_q;
+  reg        head_held;
+  // Any done in the pin register holds the tracker port for a cycle, dropped
+  // or not, which keeps the in-flight lookup of the done off the bind.
+  wire       bind_go = (|(ready_q & head_select)) & head_held & ~done_valid;
 
-  assign bind_room = queue_count != 3'd4;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q   <= 4'd0;
+      head_held <= 1'b0;
+    end else begin
+      ready_q   <= entry_ready;
+      head_held <= (queue_count != 3'd0) & ~bind_go;
+    end
+  end
+
+  // Room is registered, and counts a begin pushed on the same edge as
+  // certain, so the queue takes three begins ahead of its head at most.
+  always @(posedge clk) begin
+    if (!rst_n)
+      bind_room <= 1'b0;
+    else
+      bind_room <= (queue_count - {2'd0, bind_go}) <= 3'd2;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= 3'd0;
       queue_head  <= 2'd0;
+      head_select <= 4'd1;
       queue_tail  <= 2'd0;
       in_flight   <= 64'd0;
     end else begin
       queue_count <= queue_count + {2'd0, bind_push} - {2'd0, bind_go};
       queue_head  <= queue_head + {1'b0, bind_go};
+      head_select <= bind_go ? {head_select[2:0], head_select[3]} : head_select;
       queue_tail  <= queue_tail + {1'b0, bind_push};
       in_flight   <= (in_flight & ~(done_hit ? (64'd1 << done_id) : 64'd0)) |
                      (bind_go ? (64'd1 << head_id) : 64'd0);
@@ -114,6 +152,9 @@ module cbr_tracker (
   end
 
   // Bind output
+  // A dropped done is counted a cycle late, from a register that can sit
+  // beside the ring stop's counters.
+  reg  dropped_hit;
   wire bind_clk;
 
   cbr_clock_gate u_bind_gate (
@@ -126,11 +167,17 @@ module cbr_tracker (
   always @(posedge clk) begin
     if (!rst_n) begin
       drw_bind_valid <= 1'b0;
-      dropped_event  <= 1'b0;
+      dropped_hit    <= 1'b0;
     end else begin
       drw_bind_valid <= bind_go;
-      dropped_event  <= done_valid & ~in_flight[done_id];
+      dropped_hit    <= done_valid & ~in_flight[done_id];
     end
+  end
+
+  // The copy needs no reset of its own: it follows the reset flag a cycle
+  // later.
+  always @(posedge clk) begin
+    dropped_event <= dropped_hit;
   end
 
   always @(posedge bind_clk) begin
@@ -234,7 +281,7 @@ module cbr_tracker (
       reg [6:0] count;
 
       always @(posedge clk) begin
-        if (!rst_n)
+        if (!count_rst_n[v/32])
           count <= 7'd0;
         else if (increment[v] & ~decrement[v])
           count <= count + 7'd1;
@@ -252,6 +299,8 @@ module cbr_tracker (
   reg  [127:0] in_use;
   reg  [127:0] retire_mask;
   wire [127:0] retire_set = in_use & ~current & ~version_nonzero & {128{~begin_valid}};
+
+  assign retire_entering = retire_set;
   wire         retire_found;
   wire [6:0]   retire_first;
 
@@ -262,7 +311,7 @@ module cbr_tracker (
   );
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!mask_rst_n) begin
       in_use         <= {120'd0, 8'hff};
       retire_mask    <= 128'd0;
       retire_valid   <= 1'b0;
