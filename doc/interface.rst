@@ -98,6 +98,15 @@ issued in the cycle after ``drw_bind_valid``. The draw is in flight from its
 bind until its done. A done may be given only after the last return of every
 fetch of that draw has been received, on a later edge than that return.
 
+The top also accepts a done on any edge after the draw's last accepted fetch
+request. The versions then stay bound until the last of those fetches has
+returned (section 3.2), and no retire reads a map row before every fetch
+accepted ahead of the done has read the map. A line whose count reaches zero
+is kept out of the free bitmap until the fetches ahead of its last decrement
+have returned only after the ECO (the Gozo-CBR plan, section 17), so until then
+an early done relies on the fetch path's fixed latency and is outside this
+specification's guarantee.
+
 2.4 Fetch ports
 ---------------
 
@@ -181,14 +190,32 @@ Updates and begins are taken in transfer order. An update and a begin that
 transfer on the same edge are ordered update first, so the draw sees the update.
 A draw sees exactly the updates that transferred before its begin.
 
+Dones are not queued with updates, so a done can be taken while updates that
+transferred before it still wait. Such an update still finds the versions of
+that draw bound and takes a new version. A done that comes before the returns
+of fetches accepted ahead of it releases the draw's versions only when the
+last of those fetches has returned, so no update merges in place into a line
+still being read. An update that transfers at least eight cycles after the
+done, or after that last return where it comes later, finds the versions
+released, and one that transfers within those eight cycles may find them
+either way.
+
+A version number that a retire frees is taken again only by an update that
+transferred after the last done of that version, so a draw never reports a
+number for a new version while an earlier draw that bound the old one was in
+flight at its begin. Only when no other version is free does a waiting update
+take such a number at once.
+
 3.3 Fetches
 -----------
 
 A fetch reads the map entry of its version and line, then the storage line, and
 returns it with SEC-DED correction applied. Two fetches on the two ports go
-ahead together only when their lines lie in different partitions. Otherwise port
-0 and port 1 take turns, starting with port 0 after reset. A fetch also waits
-while its lane serves a merge.
+ahead together only when their lines lie in different partitions. Otherwise a
+fetch that has already waited a cycle goes before one that has not, and fetches
+of equal age take turns, starting with port 0 after reset. A fetch also waits
+while its lane serves a merge, and a fresh fetch waits while a map write or a
+retire read in its bank has waited its limit.
 
 3.4 Throughput
 --------------
@@ -250,7 +277,11 @@ both of Hsiao form (section 9). A single error is corrected and counted in
 * A merge that reads an uncorrectable word writes it back poisoned, unless all
   eight bytes of that word are enabled in the update. A poisoned word is the
   word's data with its computed check bits XORed with ``0x03``, which always
-  decodes as uncorrectable.
+  decodes as uncorrectable. A further single error in a poisoned word is not
+  always detected, as the syndrome rules of section 9 give. Of the word's 72
+  bit positions, 14 leave it uncorrectable, 8 make it decode as a check-bit
+  error, and 50 make it decode as a single data-bit error, so a data bit is
+  flipped and the word is counted as corrected.
 * A retire that reads an uncorrectable entry sends no decrement, and the line is
   counted in ``LOST``.
 
@@ -357,9 +388,24 @@ The top sends at most one fetch a cycle to a partition.
 
 ``lb_busy[k]`` high in the cycle after edge ``E`` reserves lane ``k``'s sub-bank
 for a merge at edge ``E+5``. The top then sends no fetch for lane ``k`` that
-would reach the pin register at edge ``E+4``. A merge's read and write slots are
-decided at least six cycles ahead, and a merge waits at most four cycles past
-its earliest slot.
+would reach the pin register at edge ``E+4``.
+
+A merge captured at the pin register at edge ``M`` has its slots decided in
+the cycle after edge ``M+1``, at least six cycles ahead of the first of them. A
+merge that reads its source takes a read slot and a write slot five edges
+later. A merge that needs no read (``mq_full``, a zero or poisoned source, or a
+source held in the buffer) takes a write slot alone. A lane writes its merges
+in arrival order, so the slots fall as follows.
+
+* A reading merge reads at the first edge ``R`` from ``M+7`` on at which
+  neither ``R`` nor ``R+5`` is taken and ``R+5`` follows the previous write of
+  its lane, and writes at ``R+5``. ``R`` is at most ``M+9``, so the write comes
+  by edge ``M+14``.
+* A write-only merge writes at the first edge from ``M+7`` on that follows the
+  previous write of its lane, by edge ``M+13``. Behind a reading merge that
+  arrived one cycle earlier it waits five or six edges past ``M+7``.
+
+``mq_ready[k]`` is high in the cycle after each write.
 
 7.4 Merge channel
 -----------------
@@ -371,6 +417,13 @@ is invalid), and ``mq_line`` itself when ``mq_new`` is 0. The enabled bytes of
 ``mq_line``. ``mq_full`` = 1 means that every byte is enabled, so no read is
 made. ``mq_flip[2w]`` flips check bit 0 of word ``w`` as written, and
 ``mq_flip[2w+1]`` flips check bit 1.
+
+``mq_entry`` is decoded only when ``mq_new`` is 1. A single error in it is
+corrected and counted in ``st_corrected``. An uncorrectable entry names no
+source, so the merge is counted in ``st_uncorrectable``, the bytes that are not
+enabled are written as zeros, and every word whose eight bytes are not all
+enabled is written poisoned (section 5). The top encodes ``mq_entry`` from its
+slot registers, so this case arises only from a fault on the channel.
 
 Each lane has a three-entry write-combining buffer. A merge enters the buffer on
 the edge after its pin register and is held there until its write to the
@@ -391,14 +444,17 @@ Count commands are applied in arrival order, one a cycle.
 0          increment         count + 1
 1          set               count = 1 (a newly taken line)
 2          decrement         count - 1; at zero the line is freed
+3          reserved          none; the command is ignored
 =========  ================  ================================================
 
 ``rd_entry`` is corrected, and the storage line is decremented. An invalid
 entry is ignored. An uncorrectable entry is counted in ``st_lost`` and not
 decremented. ``ri_valid`` and ``rd_valid`` are never high in the same cycle at
-the partition's pins: the top sends ``rd`` to partition ``p`` only in cycles
-whose phase (a two-bit cycle count from reset) selects ``p`` at the pins, and
-``ri`` only in the other cycles.
+the partition's pins. The top gives ``rd`` to partition ``p`` the cycles whose
+phase (a two-bit cycle count from reset) selects ``p`` at the pins, and also
+every other cycle that follows one in which no count command for ``p`` was
+waiting. Count commands take the remaining cycles, so a retire runs four times as
+fast while no update reaches the partition.
 
 7.6 Free lines
 --------------

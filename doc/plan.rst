@@ -202,7 +202,10 @@ return mux          one 512-bit return bus with its port number and error flag
 
 A lane does one operation a cycle. A fetch or a full-line write is one
 operation, and a partial-line merge is two (a read and a write). Fetches come
-first, and a merge waits at most four cycles past its earliest slot.
+first. A reading merge reads at most two cycles past its earliest slot, and a
+lane writes in arrival order, so a write-only merge can wait behind the write
+of a reading merge ahead of it. The interface specification, section 7.3,
+gives the exact slots and bounds.
 
 5. Fetch path
 =============
@@ -258,15 +261,16 @@ read-modify-write.
 
 The rules below keep every fetch correct. Rules 1, 5 and 7 and the poison
 pattern (section 8) include the fixes of the second review (findings S1 to S4
-of the design review), and the Murphi models check the rules.
+of the design review) and of the protocol models (M1 and M2), and the Murphi
+models check the rules.
 
 1. The first update to a slot whose current version is bound takes a new
    version. The registers keep the row, an increment is sent for each valid
    entry, and the map controller copies the row's 16 words to the new version
    in the background on idle bank cycles, with a bounded wait. An update that
-   needs a new version while words of the present version are still unwritten
-   waits until all 16 are written. An update to a line already written in the
-   current version merges in place.
+   needs a new version waits until all 16 words of the present version are
+   written and all of its increments have been sent. An update to a line
+   already written in the current version merges in place.
 2. The partition decides each merge's read and write slots at least six cycles
    ahead and announces them on ``lb_busy``. The top sends no fetch into an
    announced slot.
@@ -286,7 +290,9 @@ of the design review), and the Murphi models check the rules.
 7. A draw's done may be given only after all of its fetch returns. The ECO
    relaxes this to allow a done right after the draw's last request (section
    17). A retire starts only after every fetch accepted before the done has
-   read the map.
+   read the map. The slot's bound flag stays set until every fetch accepted
+   before the done has returned, so that no later update merges in place into
+   a line that such a fetch still reads.
 8. A done never waits. It has priority at the tracker, and retired versions
    wait in the 128-bit retire mask. A begin of a draw number still in flight is
    held until its done, and a done of a draw not in flight is dropped and
@@ -336,9 +342,11 @@ A new version costs each partition 16 increments (64 lines over four
 partitions) and, at its retire, 16 decrements, so 32 writes. The remaining half
 of the port therefore carries one new version in every 64 cycles (32 / 0.5).
 
-The top's phase rule (the interface specification, section 7.5) gives
-decrements from the retire engine one cycle in four and the slot table's
-commands the other three, which matches this split exactly (0.25 and 0.75).
+The top's phase rule (the interface specification, section 7.5) reserves
+one cycle in four for decrements from the retire engine and the other three for
+the slot table's commands, which matches this split exactly (0.25 and 0.75).
+The retire engine also takes any cycle that follows one in which no slot-table
+command for that partition waited, so it drains faster when updates are light.
 Faster new versions lower ``upd_ready`` until the counts catch up.
 
 7.3 Map banks
