@@ -63,6 +63,16 @@ module cbr_ingress (
   reg        head_popped;
   reg        head_freed;
 
+  // The entry written on the next edge is decoded a cycle ahead, so neither
+  // its clock gate nor its flags wait for a pin. The flags and begin number
+  // cross the die from pin registers on the edge after, and the entry written
+  // last reads them there until then.
+  reg [ENTRIES-1:0] armed;
+  reg [ENTRIES-1:0] written;
+  reg               pin_update;
+  reg               pin_begin;
+  reg [5:0]         pin_id;
+
   reg        entry_update [0:ENTRIES-1];
   reg        entry_begin  [0:ENTRIES-1];
   reg [5:0]  entry_id     [0:ENTRIES-1];
@@ -74,6 +84,10 @@ module cbr_ingress (
   wire [2:0]   entry_slot [0:ENTRIES-1];
   wire [5:0]   entry_line [0:ENTRIES-1];
 
+  wire         current_update [0:ENTRIES-1];
+  wire         current_begin  [0:ENTRIES-1];
+  wire [5:0]   current_id     [0:ENTRIES-1];
+
   function [2:0] next_entry;
     input [2:0] pointer;
     begin
@@ -84,20 +98,20 @@ module cbr_ingress (
   genvar e;
 
   // Update fields, gated
+  // An entry is clocked whenever it is written, with or without an update, so
+  // that the gate's enable comes from a register. Only its flags tell whether
+  // the fields hold one.
   generate
     for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
       wire         entry_clk;
-      wire         armed;
       reg  [511:0] data;
       reg  [63:0]  be;
       reg  [2:0]   slot;
       reg  [5:0]   line;
 
-      assign armed = ready & (write_pointer == e);
-
       cbr_clock_gate u_gate (
         .clk       (clk),
-        .enable    (armed & upd_valid),
+        .enable    (armed[e]),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );
@@ -113,8 +127,19 @@ module cbr_ingress (
       assign entry_be[e]   = be;
       assign entry_slot[e] = slot;
       assign entry_line[e] = line;
+
+      assign current_update[e] = written[e] ? pin_update : entry_update[e];
+      assign current_begin[e]  = written[e] ? pin_begin : entry_begin[e];
+      assign current_id[e]     = written[e] ? pin_id : entry_id[e];
     end
   endgenerate
+
+  // Pin registers
+  always @(posedge clk) begin
+    pin_update <= upd_valid;
+    pin_begin  <= drw_begin_valid;
+    pin_id     <= drw_begin_id;
+  end
 
   // Entry flags and begin number
   integer index;
@@ -124,12 +149,12 @@ module cbr_ingress (
       if (!entry_rst_n) begin
         entry_update[index] <= 1'b0;
         entry_begin[index]  <= 1'b0;
-      end else if (ready & (write_pointer == index[2:0])) begin
-        entry_update[index] <= upd_valid;
-        entry_begin[index]  <= drw_begin_valid;
+      end else if (written[index]) begin
+        entry_update[index] <= pin_update;
+        entry_begin[index]  <= pin_begin;
       end
-      if (ready & (write_pointer == index[2:0]))
-        entry_id[index] <= drw_begin_id;
+      if (written[index])
+        entry_id[index] <= pin_id;
     end
   end
 
@@ -146,7 +171,7 @@ module cbr_ingress (
   // starts empty at the write and forgets a slot that takes a new version.
   always @(posedge clk) begin
     for (index = 0; index < ENTRIES; index = index + 1) begin
-      if (ready & (write_pointer == index[2:0]))
+      if (armed[index])
         entry_kept[index] <= 8'd0;
       else
         entry_kept[index] <= (entry_kept[index] | bound_released) & ~version_renewed;
@@ -168,12 +193,15 @@ module cbr_ingress (
   wire       room_kept  = filled <= ENTRIES - 1;
   wire       room_freed = filled <= ENTRIES;
   wire       ready_next = head_freed ? room_freed : room_kept;
+  wire [2:0] write_next = ready ? next_entry(write_pointer) : write_pointer;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       ready         <= 1'b0;
       port_ready    <= 2'd0;
       write_pointer <= 3'd0;
+      armed         <= {ENTRIES{1'b0}};
+      written       <= {ENTRIES{1'b0}};
       look_pointer  <= 3'd0;
       head_pointer  <= 3'd0;
       held          <= 3'd0;
@@ -184,7 +212,10 @@ module cbr_ingress (
     end else begin
       ready         <= ready_next;
       port_ready    <= {2{ready_next}};
-      write_pointer <= ready ? next_entry(write_pointer) : write_pointer;
+      write_pointer <= write_next;
+      for (index = 0; index < ENTRIES; index = index + 1)
+        armed[index] <= ready_next & (write_next == index[2:0]);
+      written       <= armed;
       look_pointer  <= look_index;
       head_pointer  <= head_index;
       held          <= head_freed ? filled[2:0] - 3'd1 : filled[2:0];
@@ -204,11 +235,11 @@ module cbr_ingress (
   assign drw_begin_ready = port_ready[1];
 
   assign look_valid  = unlooked != {2'd0, look_taken};
-  assign look_update = look_taken ? entry_update[look_next] : entry_update[look_pointer];
-  assign look_begin  = look_taken ? entry_begin[look_next] : entry_begin[look_pointer];
+  assign look_update = look_taken ? current_update[look_next] : current_update[look_pointer];
+  assign look_begin  = look_taken ? current_begin[look_next] : current_begin[look_pointer];
   assign look_slot   = look_taken ? entry_slot[look_next] : entry_slot[look_pointer];
   assign look_line   = look_taken ? entry_line[look_next] : entry_line[look_pointer];
-  assign look_id     = look_taken ? entry_id[look_next] : entry_id[look_pointer];
+  assign look_id     = look_taken ? current_id[look_next] : current_id[look_pointer];
   assign look_kept   = look_taken ? entry_kept[look_next] : entry_kept[look_pointer];
 
   assign head_data = head_popped ? entry_data[head_next] : entry_data[head_pointer];

@@ -148,7 +148,12 @@ module cbr_map_bank #(
   wire        pick_write      = |write_candidate;
   wire [15:0] candidate       = pick_write ? write_candidate : count_candidate;
   wire        select          = |candidate;
-  wire [15:0] pick_onehot     = candidate & ~(candidate - 16'd1);
+  wire [15:0] write_first     = write_candidate & ~(write_candidate - 16'd1);
+  wire [15:0] count_first     = count_candidate & ~(count_candidate - 16'd1);
+  wire [15:0] pick_onehot     = pick_write ? write_first : count_first;
+  // A count pick always has increments pending, so only a write pick looks
+  // up its word's flags.
+  wire        pick_pending    = pick_write ? |(write_first & pending_word) : |count_candidate;
   wire [3:0]  pick            = first_of_sixteen(candidate);
   wire [15:0] inject_onehot   = 16'd1 << {inject_slot, inject_line[5]};
   wire        inject_match    = inject_valid & (|(pick_onehot & inject_onehot)) & (inject_line[2:0] == BANK_BITS);
@@ -167,7 +172,7 @@ module cbr_map_bank #(
       select_word       <= pick;
       select_onehot     <= pick_onehot;
       select_write      <= pick_write;
-      select_increment  <= buffer_empty & (|(pick_onehot & pending_word));
+      select_increment  <= buffer_empty & pick_pending;
       select_flip       <= pick_write & inject_match;
       select_flip_entry <= inject_line[4:3];
       select_flip_check <= inject_check;

@@ -152,10 +152,13 @@ module cbr_tracker (
   end
 
   // Bind output
-  // A dropped done is counted a cycle late, from a register that can sit
-  // beside the ring stop's counters.
-  reg  dropped_hit;
-  wire bind_clk;
+  // A dropped done is counted a cycle late. The in-flight lookup is split at
+  // a register, eight candidates by the low number bits, then the group, so
+  // that the event register can sit beside the ring stop's counters.
+  reg  [7:0] dropped_part;
+  reg  [2:0] dropped_group;
+  wire       bind_clk;
+  integer    group;
 
   cbr_clock_gate u_bind_gate (
     .clk       (clk),
@@ -167,17 +170,19 @@ module cbr_tracker (
   always @(posedge clk) begin
     if (!rst_n) begin
       drw_bind_valid <= 1'b0;
-      dropped_hit    <= 1'b0;
+      dropped_part   <= 8'd0;
     end else begin
       drw_bind_valid <= bind_go;
-      dropped_hit    <= done_valid & ~in_flight[done_id];
+      for (group = 0; group < 8; group = group + 1)
+        dropped_part[group] <= done_valid & ~in_flight[{group[2:0], done_id[2:0]}];
     end
   end
 
-  // The copy needs no reset of its own: it follows the reset flag a cycle
-  // later.
+  // The event needs no reset of its own: it follows the reset candidates a
+  // cycle later.
   always @(posedge clk) begin
-    dropped_event <= dropped_hit;
+    dropped_group <= done_id[5:3];
+    dropped_event <= dropped_part[dropped_group];
   end
 
   always @(posedge bind_clk) begin
@@ -274,22 +279,29 @@ module cbr_tracker (
     decrement = decrement & {128{done_count}};
   end
 
+  // Each count keeps a registered nonzero flag beside it, so the slot
+  // table's lookup of its current versions starts at a register.
   genvar v;
 
   generate
     for (v = 0; v < 128; v = v + 1) begin : g_count
       reg [6:0] count;
+      reg       nonzero;
 
       always @(posedge clk) begin
-        if (!count_rst_n[v/32])
-          count <= 7'd0;
-        else if (increment[v] & ~decrement[v])
-          count <= count + 7'd1;
-        else if (decrement[v] & ~increment[v])
-          count <= count - 7'd1;
+        if (!count_rst_n[v/32]) begin
+          count   <= 7'd0;
+          nonzero <= 1'b0;
+        end else if (increment[v] & ~decrement[v]) begin
+          count   <= count + 7'd1;
+          nonzero <= ~(&count);
+        end else if (decrement[v] & ~increment[v]) begin
+          count   <= count - 7'd1;
+          nonzero <= count != 7'd1;
+        end
       end
 
-      assign version_nonzero[v] = count != 7'd0;
+      assign version_nonzero[v] = nonzero;
     end
   endgenerate
 

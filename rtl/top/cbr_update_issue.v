@@ -206,7 +206,6 @@ module cbr_update_issue (
   wire       go         = stage_valid & update_ok & begin_ok;
 
   wire [8:0] storage_line = pool_line[pool*9 +: 9];
-  wire [8:0] merge_line   = new_line ? storage_line : entry[8:0];
 
   // Stage moves
   wire       second_move = second_valid & (~stage_valid | go);
@@ -488,11 +487,14 @@ module cbr_update_issue (
     .check (source_check)
   );
 
+  // The command registers are clocked whenever the stage holds an update, so
+  // that their gates' enables come from registers. A stalled update loads
+  // them without its valid, and the partitions take them only with the valid.
   wire merge_clk;
 
   cbr_clock_gate u_merge_gate (
     .clk       (clk),
-    .enable    (go & stage_update),
+    .enable    (stage_valid & stage_update),
     .scan_en   (scan_en),
     .gated_clk (merge_clk)
   );
@@ -510,11 +512,14 @@ module cbr_update_issue (
   end
 
   // Command fields, one copy for each partition
+  // Each copy selects its line from its own partition's two pools only.
   genvar copy;
 
   generate
     for (copy = 0; copy < 4; copy = copy + 1) begin : g_command
       wire       command_clk;
+      wire [8:0] copy_storage_line = stage_line[2] ? pool_line[(2*copy+1)*9 +: 9] : pool_line[2*copy*9 +: 9];
+      wire [8:0] merge_line        = new_line ? copy_storage_line : entry[8:0];
       reg  [8:0] line;
       reg        fresh_line;
       reg [15:0] source;
@@ -523,7 +528,7 @@ module cbr_update_issue (
 
       cbr_clock_gate u_gate (
         .clk       (clk),
-        .enable    (go & stage_update & (part == copy)),
+        .enable    (stage_valid & stage_update & stage_parts[copy]),
         .scan_en   (scan_en),
         .gated_clk (command_clk)
       );
