@@ -1238,6 +1238,160 @@ module cbr_tb;
       fail("armed injection not taken by the next update");
   endtask
 
+  // Merges into a line while it is held in the write-combining buffer, over a
+  // source word that is clean, poisoned or carries an injected error: chains of
+  // two or three merges at random spacing, fetches from the cycle after the
+  // bind, a copy into a new version, and fetches once the lane has written.
+  // Lines of partition 0, both lanes.
+  // A fetch 1 to 6 cycles after the bind of a merge into a line whose word 0
+  // is poisoned, so that it finds the merge in every entry of the buffer,
+  // before and after the merge has read its source
+  task automatic case_fetch_behind_merge();
+    int draw;
+    start_case("ecc fetch behind a merge over a poisoned word");
+    for (int lane = 0; lane < model.lanes; lane++) begin
+      int line = 16 + 4 * lane;
+      arm_injection(2, 0, 8'h05);
+      push_update(5, line, random_line(), '1);
+      wait_disarmed();
+      wait_cycles(SPACING);
+      for (int trial = 0; trial < 18; trial++) begin
+        bit [63:0] be = partial_enables();
+        be[7:0] = 8'(random_below(255));
+        push_update(5, line, random_line(), be);
+        if (trial % 2 == 0)
+          wait_updates_taken();
+        draw = take_draw_id();
+        push_begin(draw);
+        wait_bound(draw);
+        wait_cycles(trial % 6);
+        push_fetch(trial % 2, draw, 5, line);
+        close_draw(draw);
+        wait_cycles(12);
+      end
+    end
+  endtask
+
+  int buffer_trials = 16;
+
+  task automatic case_buffer_poison();
+    int         draw;
+    int         later;
+    int         chain;
+    bit [63:0]  be;
+    start_case("ecc merges over errors held in the write-combining buffer");
+
+    // Three merges in consecutive cycles over poisoned words, with a begin
+    // behind them, then the held line copied into a new version
+    for (int trial = 0; trial < 12; trial++) begin
+      int        line = 4 * ((5 * trial + 3) % 16);
+      bit [7:0]  words = 8'(random64()) | 8'(1 << (trial % 8)) | 8'h01;
+      bit [63:0] enables [3];
+      arm_injection(2, 0, words);
+      push_update(6, line, random_line(), '1);
+      wait_disarmed();
+      wait_cycles(SPACING);
+      for (int k = 0; k < 3; k++) begin
+        enables[k] = partial_enables();
+        for (int w = 0; w < 8; w++)
+          case (random_below(3))
+            0:       enables[k][8*w +: 8] = 8'h00;
+            1:       enables[k][8*w +: 8] = 8'(random_range(1, 254));
+            default: enables[k][8*w +: 8] = 8'hff;
+          endcase
+      end
+      if (trial % 4 == 1)
+        enables[2] = '1;
+      if (trial % 4 == 3)
+        arm_injection(1, 0, words ^ 8'(random64()));
+      for (int k = 0; k < 3; k++)
+        push_update(6, line, random_line(), enables[k]);
+      draw = take_draw_id();
+      push_begin(draw);
+      wait_bound(draw);
+      push_fetch(0, draw, 6, line);
+      push_fetch(1, draw, 6, line);
+      push_fetch(0, draw, 6, line);
+      push_update(6, line, random_line(), partial_enables());
+      push_update(6, line ^ 4, random_line(), partial_enables());
+      later = take_draw_id();
+      push_begin(later);
+      wait_bound(later);
+      push_fetch(1, later, 6, line);
+      push_fetch(0, later, 6, line ^ 4);
+      push_fetch(1, draw, 6, line);
+      close_draw(draw);
+      close_draw(later);
+      if (trial % 4 == 3)
+        wait_disarmed();
+    end
+
+    // Chains at every spacing, over clean, poisoned and injected source words
+    for (int trial = 0; trial < buffer_trials; trial++) begin
+      int        line = 4 * (2 * random_below(8) + trial % 2);
+      int        mode = (trial / 2) % 4;
+      bit [7:0]  words = 8'(random64());
+
+      // Source line, with double errors in some words unless the chain head
+      // carries the injection
+      if (mode < 2) begin
+        arm_injection(2, 0, words | 8'h01);
+        push_update(6, line, random_line(), '1);
+        wait_disarmed();
+      end else begin
+        push_update(6, line, random_line(), '1);
+      end
+      wait_cycles(SPACING);
+      if (mode >= 1)
+        arm_injection((mode == 3) ? 2 : 1, 0, 8'(random64()) | 8'h05);
+
+      // Chain: a reading merge, then merges that find their source in the buffer
+      chain = 2 + random_below(2);
+      for (int k = 0; k < chain; k++) begin
+        be = partial_enables();
+        for (int w = 0; w < 8; w++)
+          case (random_below(3))
+            0:       be[8*w +: 8] = 8'h00;
+            1:       be[8*w +: 8] = 8'(random_range(1, 254));
+            default: be[8*w +: 8] = 8'hff;
+          endcase
+        if (k > 0 && random_below(6) == 0)
+          be = '1;
+        push_update(6, line, random_line(), be);
+        if (k < chain - 1)
+          wait_cycles((trial % 4 < 2) ? (trial / 4 + k) % 6 : random_below(12));
+      end
+
+      // A begin behind the chain, and fetches from the cycle after the bind
+      if (trial % 3 != 0)
+        wait_updates_taken();
+      draw = take_draw_id();
+      push_begin(draw);
+      wait_bound(draw);
+      wait_cycles(random_below(4));
+      push_fetch(trial % 2, draw, 6, line);
+      push_fetch(1 - trial % 2, draw, 6, line);
+
+      // The next update copies the line, perhaps still held, into a new version
+      push_update(6, line, random_line(), partial_enables());
+      push_update(6, line ^ 4, random_line(), partial_enables());
+      later = take_draw_id();
+      push_begin(later);
+      wait_bound(later);
+      push_fetch(1, later, 6, line);
+      push_fetch(0, later, 6, line ^ 4);
+
+      // Once every merge is written, from the sub-bank
+      wait_cycles(40);
+      push_fetch(0, draw, 6, line);
+      push_fetch(1, later, 6, line);
+      close_draw(draw);
+      close_draw(later);
+      if (mode >= 1 && inject_mode != 0)
+        fail("armed injection not taken by the chain");
+    end
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -1747,6 +1901,30 @@ module cbr_tb;
     close_draw(reuse);
   endtask
 
+  // Two updates to one line of an unbound version, the second 1 to 6 cycles
+  // after the first, each fetched once the lane has written both. The first
+  // reads its source from the sub-bank, the second finds it in the buffer.
+  task automatic case_update_pairs();
+    int draw;
+    start_case("updates to one line at every spacing");
+    for (int trial = 0; trial < 24; trial++) begin
+      int line = 4 * (2 * random_below(8) + trial % 2);
+      push_update(5, line, random_line(), '1);
+      wait_updates_taken();
+      wait_cycles(24);
+      push_update(5, line, random_line(), partial_enables());
+      wait_cycles(1 + (trial / 2) % 6);
+      push_update(5, line, random_line(), (trial % 4 == 1) ? '1 : partial_enables());
+      wait_updates_taken();
+      wait_cycles(40);
+      draw = take_draw_id();
+      push_begin(draw);
+      wait_bound(draw);
+      push_fetch(trial % 2, draw, 5, line);
+      close_draw(draw);
+    end
+  endtask
+
   // R10: free, reallocate and rewrite lines
   task automatic case_reallocation();
     int draw [3];
@@ -1805,6 +1983,31 @@ module cbr_tb;
         fail("S1: no fetch accepted before the done read the map after it, so the case tested nothing");
     end
     check_status("after done with fetches waiting");
+  endtask
+
+  // Lines shared by 41 versions, so every count field of a partition passes
+  // 32, then freed as the draws end in random order
+  task automatic case_shared_counts();
+    int  draw [40];
+    int  order [40];
+    start_case("lines shared by 41 versions");
+    fill_slot(7);
+    for (int i = 0; i < 40; i++) begin
+      open_draw(draw[i]);
+      order[i] = i;
+      push_update(7, 1 + 4 * (i % 16), random_line(), partial_enables());
+    end
+    wait_updates_taken();
+    for (int i = 0; i < 40; i++)
+      push_fetch(i % 2, draw[i], 7, 4 * random_below(16));
+    check_status("41 versions share the lines of slot 7");
+    order.shuffle();
+    for (int i = 0; i < 40; i++) begin
+      close_draw(draw[order[i]]);
+      if (i % 10 == 9)
+        check_status($sformatf("%0d of 40 sharing draws done", i + 1));
+    end
+    fetch_and_check(7, 0);
   endtask
 
   // Lines replaced while their increments for a new version may be unsent
@@ -2014,13 +2217,14 @@ module cbr_tb;
     end
   endtask
 
-  // R7: core reset in mid-traffic, then every line of a lane, and a late done
+  // R7: core reset in mid-traffic, then every line of each lane of partition
+  // 0 in turn, and a late done
   task automatic case_reset_and_exhaust();
     int      earlier_draw;
     int      draw [4];
     int      rounds;
     int      lane_lines [$];
-    start_case("R7 reset in mid-traffic, every line of a lane");
+    start_case("R7 reset in mid-traffic, every line of each lane");
     open_draw(earlier_draw);
     agent_defaults();
     agent_on = 1;
@@ -2033,28 +2237,31 @@ module cbr_tb;
     push_done(earlier_draw);
     wait_cycles(2);
 
-    // Lane 0 of partition 0, every line
-    for (int l = 0; l < 64; l++)
-      if (l % 4 == 0 && model.lane_of(l) == 0)
-        lane_lines.push_back(l);
-    rounds = 256 / (8 * lane_lines.size());
-    for (int r = 0; r < rounds; r++) begin
-      for (int s = 0; s < 8; s++)
-        foreach (lane_lines[i])
-          push_update(s, lane_lines[i], random_line(), (r % 2) ? '1 : partial_enables());
-      wait_updates_taken();
-      if (r < rounds - 1)
-        open_draw(draw[r]);
+    // Each lane of partition 0 in turn, every line
+    for (int lane = 0; lane < model.lanes; lane++) begin
+      lane_lines.delete();
+      for (int l = 0; l < 64; l++)
+        if (l % 4 == 0 && model.lane_of(l) == lane)
+          lane_lines.push_back(l);
+      rounds = 256 / (8 * lane_lines.size());
+      for (int r = 0; r < rounds; r++) begin
+        for (int s = 0; s < 8; s++)
+          foreach (lane_lines[i])
+            push_update(s, lane_lines[i], random_line(), (r % 2) ? '1 : partial_enables());
+        wait_updates_taken();
+        if (r < rounds - 1)
+          open_draw(draw[r]);
+      end
+      if (model.allocated[0][lane] != 256)
+        fail($sformatf("bench: lane %0d of partition 0 holds %0d lines, not 256", lane, model.allocated[0][lane]));
+      open_draw(draw[rounds - 1]);
+      for (int i = 0; i < 64; i++)
+        push_fetch(i % 2, draw[random_below(rounds)], random_below(8), lane_lines[random_below(lane_lines.size())]);
+      drain();
+      check_status($sformatf("every line of lane %0d taken", lane));
+      for (int r = 0; r < rounds; r++)
+        close_draw(draw[r]);
     end
-    if (model.allocated[0][0] != 256)
-      fail($sformatf("bench: lane 0 of partition 0 holds %0d lines, not 256", model.allocated[0][0]));
-    open_draw(draw[rounds - 1]);
-    for (int i = 0; i < 64; i++)
-      push_fetch(i % 2, draw[random_below(rounds)], random_below(8), lane_lines[random_below(lane_lines.size())]);
-    drain();
-    check_status("every line of a lane taken");
-    for (int r = 0; r < rounds; r++)
-      close_draw(draw[r]);
     check_status("lane freed again");
   endtask
 
@@ -2072,6 +2279,7 @@ module cbr_tb;
     run_case(CASE_R8);
     run_case(CASE_R9);
     run_case(CASE_R10);
+    case_update_pairs();
     run_case(CASE_R7);
 
     // Every slot of a last draw
@@ -2086,6 +2294,7 @@ module cbr_tb;
     int draw;
     pulse_core_reset(16);
     settle_after_core_reset();
+    case_shared_counts();
     run_case(CASE_S1);
     run_case(CASE_S2);
     run_case(CASE_S3);
@@ -2482,6 +2691,11 @@ module cbr_tb;
     fetch_and_check(4, 21);
     check_status("INJECT writes merged");
 
+    // Merges while the line is held in the buffer read no line, so the
+    // counters are exact again only after the clear below
+    case_buffer_poison();
+    case_fetch_behind_merge();
+
     // Counters clear, then a dropped done counts
     ring_write(REG_CONTROL, 32'h1);
     wait_ring_cycles(40);
@@ -2687,18 +2901,26 @@ module cbr_tb;
   // ==========================================================================
   // Both ports fetch every cycle on lines two partitions apart, one partial
   // update is offered every cycle, and one draw begins every 64 cycles.
+  longint window_stalls = 0;
+
+  // Updates visit the lanes in a fixed rotation. With +order=shuffled each
+  // group of eight still visits every lane once, in a random order.
+  bit shuffled_order = 0;
+
   task automatic run_workload(int cycles, int begin_interval, bit churn, output real fetch_rate, output real merge_rate);
     int      fetching [$];
     int      closing [$];
     longint  bound_tick [64];
     int      fetch_index [2] = '{0, 34};
     int      update_index;
+    int      lane_order [8] = '{0, 5, 2, 7, 4, 1, 6, 3};
     longint  start;
     longint  window_start;
     longint  returns_start;
     longint  updates_start;
     longint  begins_before = begin_transfers;
     longint  versions_start;
+    longint  stalls_start;
 
     for (int i = 0; i < 4; i++) begin
       int id;
@@ -2715,6 +2937,7 @@ module cbr_tb;
       if (tick == window_start) begin
         returns_start = fetch_returns;
         updates_start = update_transfers;
+        stalls_start = update_stalls;
         versions_start = model.versions_created;
       end
 
@@ -2758,12 +2981,19 @@ module cbr_tb;
       // transfers, so that every begin costs exactly one new version.
       if (update_queue.size() == 0) begin
         int slot = churn ? random_below(8) : int'((begin_transfers - begins_before) % 8);
-        push_update(slot, (update_index * 5) % 64, random_line(), partial_enables());
+        int line = (update_index * 5) % 64;
+        if (shuffled_order) begin
+          if (update_index % 8 == 0)
+            lane_order.shuffle();
+          line = lane_order[update_index % 8] + 8 * ((update_index / 8 * 3) % 8);
+        end
+        push_update(slot, line, random_line(), partial_enables());
         update_index++;
       end
     end
     fetch_rate = real'(fetch_returns - returns_start) / real'(tick - window_start);
     merge_rate = real'(update_transfers - updates_start) / real'(tick - window_start);
+    window_stalls = update_stalls - stalls_start;
     $display("bench: window of %0d cycles: %0d returns, %0d updates, %0d new versions",
              tick - window_start, fetch_returns - returns_start, update_transfers - updates_start,
              model.versions_created - versions_start);
@@ -2794,6 +3024,11 @@ module cbr_tb;
       fail($sformatf("fch0 and fch1 together returned %0.4f lines a cycle under even load, expected 2", fetch_rate));
     if (merge_rate < 0.99)
       fail($sformatf("update port took %0.4f partial updates a cycle under even load, expected 1", merge_rate));
+
+    // At one new version in 64 cycles the counts keep up, so upd_ready stays high
+    if (window_stalls > 0)
+      fail($sformatf("upd_ready fell in %0d cycles of the steady window with an update offered, at one new version in 64 cycles",
+                     window_stalls));
     check_status("end of workload");
   endtask
 
@@ -3044,6 +3279,13 @@ module cbr_tb;
     if (!$value$plusargs("sweep_step=%d", sweep_step))
       sweep_step = 0;
     model.trace = $test$plusargs("trace");
+    if (!$value$plusargs("buffer_trials=%d", buffer_trials))
+      buffer_trials = 16;
+    begin
+      string order;
+      if ($value$plusargs("order=%s", order))
+        shuffled_order = order == "shuffled";
+    end
     if (!$value$plusargs("done_settle=%d", model.done_settle))
       model.done_settle = 8;
     // Watchdog, about three times the run's length
