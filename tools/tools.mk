@@ -12,7 +12,12 @@ synthesize      = $(SYNTH_TOOL) tools/synth.tcl $(1) > $(2) 2>&1
 # Place and route, on OpenROAD scripts
 PNR_TOOL       := laypnr
 PNR_OPTIONS    := -threads $(THREADS) -no_splash -no_init -exit
-place_route     = $(PNR_TOOL) $(PNR_OPTIONS) -log $(2) $(1) > /dev/null
+PNR_HOOKS      := tools/pnr_hooks.tcl
+place_route     = FLOW_TOOL_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) $(PNR_OPTIONS) -log $(2) $(1) > /dev/null
+
+# Layout stream, merge and pictures, on KLayout scripts
+STREAM_TOOL    := klayout
+stream_layout   = $(STREAM_TOOL) -zz -r $(1) > $(2) 2>&1
 
 # Simulation
 SIM_TOOL       := poppy
@@ -26,7 +31,11 @@ prove_equal     = $(EQUIV_TOOL) --config $(1)
 tool-versions:
 	@$(SYNTH_TOOL) --version
 	@$(PNR_TOOL) --version
+	@$(STREAM_TOOL) -v
 	@$(SIM_TOOL) --version
 	@$(EQUIV_TOOL) --version
 
 .PHONY: tool-versions
+
+# Equivalence targets
+include tools/eqcheck.mk

@@ -1,0 +1,20 @@
+# ============================================================================
+# pnr_hooks.tcl  Settings of the place-and-route tool's own
+# ============================================================================
+
+# Sourced by every layout stage once the design is loaded (flow/common.tcl, proc
+# tool_settings).
+proc tool_settings {} {
+  # No buffers against crosstalk. The repair otherwise sharpens the edges of every net
+  # into or over a hardened block, which no limit of the project asks for: at the top it
+  # added 40,815 buffers at global route and left an overflow of 64,940 tracks.
+  set_signoff_parts -noise_cures 0
+}
+
+# Clock tree on global routes. The tree is built on straight wires, and at the top the
+# routes around the partitions, which block M2 to M6, came out longer: at global route
+# the latency rose from 561 to 765 ps and the clock slew to 135 ps. The tree is evened
+# out again on the routes, to the same slew and skew as it was built.
+proc tool_clock_repair {slew skew} {
+  repair_clock_tree -max_slew $slew -max_skew $skew
+}
