@@ -14,6 +14,14 @@ set_thread_count 4
 # Level settings
 source flow/settings/$level.tcl
 
+# Steps of the tool's own, if the make include names a file of them: tool_settings
+# once a design is loaded, tool_clock_repair on the global routes
+proc tool_settings {} {}
+proc tool_clock_repair {slew skew} {}
+if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
+  source $::env(FLOW_TOOL_HOOKS)
+}
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
@@ -30,21 +38,34 @@ proc read_physical {} {
   }
 }
 
-# One corner: SS, TT or FF
-proc read_timing {{corner SS}} {
+# One corner: SS, TT or FF. With a scene name the libraries join that scene.
+proc read_timing {{corner SS} {scene ""}} {
   global lib_dir vt_tags
+  set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt $vt_tags {
     foreach group {AO INVBUF OA SIMPLE} {
       foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz] {
         # The kit ships a second SIMPLE view of RVT at FF; the older one matches the others
         if {[string match *_250407.lib.gz $file]} continue
-        read_liberty $file
+        read_liberty {*}$option $file
       }
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    read_liberty {*}$option $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
   }
   foreach macro $::settings(macro_libs) {
-    read_liberty [string map [list %CORNER% $corner] $macro]
+    read_liberty {*}$option [string map [list %CORNER% $corner] $macro]
+  }
+}
+
+# Several corners in one session, each a scene of its own name
+proc read_corners {corners} {
+  if {[llength $corners] == 1} {
+    read_timing [lindex $corners 0]
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_timing $corner $corner
   }
 }
 
@@ -57,9 +78,12 @@ proc bar_cells {} {
 }
 
 # Wire estimates of the kit
+# The kit prices clock wires at 51 ohm/um, near M1. Trunks run on M5 (19 ohm/um), so
+# the clock takes that layer's values.
 proc set_wire_values {} {
   global platform
   source $platform/setRC.tcl
+  set_wire_rc -clock -layer $::settings(clock_wire_layer)
 }
 
 # Flow constraints: the functional mode with the scan enable left free
@@ -73,12 +97,18 @@ proc read_constraints {} {
 # ----------------------------------------------------------------------------
 # Checkpoints
 # ----------------------------------------------------------------------------
-proc load_stage {name} {
+# Stages behind the clock tree set ::clock_tree_built first, so that the port delays
+# count from the registers' mean clock arrival.
+proc load_stage {name {corners SS}} {
   global build_dir
   read_db $build_dir/$name.odb
-  read_timing SS
+  tool_settings
+  read_corners $corners
   bar_cells
   read_constraints
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_wire_values
 }
 
@@ -91,7 +121,9 @@ proc save_stage {name} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-proc report_stage {name} {
+# Paths, slack at each loaded corner, area and the figures of the stage (overflow,
+# router violations) that the caller passes as a dictionary.
+proc report_stage {name {figures {}}} {
   global build_dir
   set file $build_dir/reports/$name.rpt
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $file
@@ -102,12 +134,23 @@ proc report_stage {name} {
   report_worst_slack -min -digits 1 >> $file
   report_design_area >> $file
 
-  # Cells, threshold mix and utilization
+  # Slack by corner
+  set corners [lmap scene [sta::scenes] { $scene name }]
+  set timing {}
+  foreach corner $corners {
+    set label [expr {[llength $corners] > 1 ? "$corner " : ""}]
+    lappend timing [format "%ssetup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+
+  # Cells, threshold mix, area and utilization; fill stays out of all of them
   set cells 0
   set slvt 0
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
     incr cells
@@ -115,10 +158,127 @@ proc report_stage {name} {
   }
   set core [[ord::get_db_block] getCoreArea]
   set utilization [expr {100.0 * $area / ([ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]])}]
-  set summary [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d cells, SLVT %.1f%%, utilization %.1f%%" \
-    $name [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $cells [expr {100.0 * $slvt / $cells}] $utilization]
+  set summary [format "%s: %s; area %.0f um2, %d cells, SLVT %.1f%%, utilization %.1f%%" \
+    $name [join $timing "; "] $area $cells [expr {100.0 * $slvt / $cells}] $utilization]
+  dict for {figure value} $figures {
+    append summary ", $figure $value"
+  }
   puts $summary
   set out [open $file a]
   puts $out $summary
   close $out
+}
+
+# Clock figures behind the tree: at each corner the latency range and skew over the
+# register and SRAM clock pins (derates in, no common-path credit), and the worst slew
+# at any of them over the loaded corners, with the count over the limit
+proc clock_figures {limit} {
+  set figures {}
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    with_output_to_variable text [list report_clock_latency -corner $corner -digits 1]
+    set worst 0.0
+    foreach {line low high} [regexp -all -inline {\n\s*([0-9.]+)\s+([0-9.]+) latency} $text] {
+      if {$high - $low >= $worst} {
+        set worst [expr {$high - $low}]
+        dict set figures "clock latency $corner" [format "%.1f to %.1f ps" $low $high]
+      }
+    }
+    dict set figures "clock skew $corner" [format "%.1f ps" $worst]
+  }
+  set slew 0.0
+  set over 0
+  foreach pin [get_pins -of_objects [get_cells *] -filter "is_clock == 1"] {
+    set value [get_property $pin slew_max]
+    set slew [expr {max($slew, $value)}]
+    if {$value > $limit} { incr over }
+  }
+  dict set figures "clock slew" [format "%.1f ps (%d pins over %.0f ps)" $slew $over $limit]
+  return $figures
+}
+
+# Clock nets whose slew at a sink passes the aim get the next stronger driver, in a few
+# rounds, and a driver that is already the strongest moves to the middle of its loads.
+# Clock gates count as drivers too: an ICGx1 before the root buffer of its branch
+# took 113 ps in the partition.
+# The tree builder eases its aim where rows are full, and at the top it left leaves of
+# 40 registers and rows of clock gates at 85 to 95 ps, some 30 um from their leaf
+# buffers in the crossbar band. Legal placement follows in the caller.
+proc move_to_loads {driver net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {![llength $xs]} return
+  set x [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+  set y [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+}
+
+proc repair_clock_slew {aim {rounds 3}} {
+  set sizes [concat $::settings(clock_buffers) $::settings(clock_root)]
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver ""
+      set slew 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+          set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+        }
+      }
+      if {$driver eq "" || $slew <= $aim} continue
+      set master [[$driver getMaster] getName]
+      if {[regexp {^ICGx([1-4])_(ASAP7_75t_\w+)$} $master -> size suffix]} {
+        replace_cell [sta::db_to_sta_inst $driver] ICGx[expr {$size + 1}]_$suffix
+        incr changed
+        continue
+      }
+      set index [lsearch $sizes $master]
+      if {$index < 0} continue
+      if {$index < [llength $sizes] - 1} {
+        replace_cell [sta::db_to_sta_inst $driver] [lindex $sizes [expr {$index + 1}]]
+        incr changed
+      } elseif {![info exists moved($driver)]} {
+        move_to_loads $driver $net
+        set moved($driver) 1
+        incr changed
+      }
+    }
+    puts "Clock slew repair, round [expr {$round + 1}]: $changed drivers made stronger"
+    incr total $changed
+    if {!$changed} break
+  }
+  return $total
+}
+
+# Supply pins of every cell, fill and taps included, on VDD and VSS
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# Markers in a report of the router's checker
+proc count_markers {file} {
+  if {![file exists $file]} { return 0 }
+  set in [open $file]
+  set text [read $in]
+  close $in
+  regexp -all {violation type} $text
+}
+
+# Slack on extracted wires, from the kit's extraction rules
+proc extract_wires {} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 }

@@ -9,6 +9,7 @@ read_physical
 read_timing SS
 read_verilog $build_dir/1_synth.v
 link_design $settings(top)
+tool_settings
 bar_cells
 read_constraints
 set_wire_values

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $settings(place_density) \
+global_placement -timing_driven {*}$settings(place_routability) -density $settings(place_density) \
   -pad_left $settings(cell_padding) -pad_right $settings(cell_padding)
 
 # ----------------------------------------------------------------------------

@@ -219,7 +219,8 @@ proc clock_root {iterm} {
   }
 }
 
-# Loads of a net, through the buffers and inverters that repair put in
+# Loads of a net, through the buffers and inverters that repair put in (clock
+# inverters among them, which repair also takes for data)
 proc scan_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -228,7 +229,7 @@ proc scan_loads {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI"} {
       lappend loads $inst
-    } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal]} { lappend loads {*}[scan_loads [$out getNet]] }
       }
@@ -242,7 +243,7 @@ proc reaches_port {net name} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [reaches_port [$out getNet] $name]} { return 1 }
       }

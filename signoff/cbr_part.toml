@@ -54,6 +54,11 @@ model = ["sim/macros/fakeram_256x64.v"]
 name  = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.v"]
 
+# The partition's power comes from the top's bench, whose tracker SRAMs need a model too
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.v"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -66,7 +71,12 @@ reason = "scan flops are swapped in and stitched by location after placement"
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
+# The build folder is a variable, so that a run of another folder can be judged
+# (-D build=FOLDER).
+[vars]
+build = "build/cbr_part"
+
 [files]
-synth = "build/cbr_part/1_synth.v"
-def   = "build/cbr_part/6_final.def"
-gds   = "build/cbr_part/6_final.gds"
+synth = "$build/1_synth.v"
+def   = "$build/10_final.def"
+gds   = "$build/10_final.gds"

@@ -2,7 +2,9 @@
 # cbr_top.toml  Top-level sign-off configuration
 # ============================================================================
 
-include = "signoff/cbr_top.limits.toml"
+# The supply feed points are the bumps on the M9 straps, which the power grid stage
+# finds on the layout and writes beside it
+include = ["signoff/cbr_top.limits.toml", "$build/supply_sources.toml"]
 design  = "designs/cbr_top.json"
 
 # ----------------------------------------------------------------------------
@@ -48,12 +50,16 @@ model = ["sim/macros/fakeram_256x128.v"]
 name  = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.v"]
 
-# The partition is a hardened block, read by its abstract and one timing view a corner
+# The partition is a hardened block, read by its abstract and one timing view a corner.
+# Its views are those of the routed partition; an early run of the placed top takes
+# those of the placed one (-D views=6_detail_place). Its own sign-off run lies in
+# part_signoff.
 [[macro]]
-name = "cbr_part"
-lef  = "build/cbr_part/views/cbr_part.lef"
-gds  = "build/cbr_part/6_final.gds"
-lib  = { slow = "build/cbr_part/views/cbr_part_SS.lib", typical = "build/cbr_part/views/cbr_part_TT.lib", fast = "build/cbr_part/views/cbr_part_FF.lib" }
+name   = "cbr_part"
+lef    = "$part/views/cbr_part.lef"
+gds    = "$part/10_final.gds"
+lib    = { slow = "$part/views/$views/cbr_part_SS.lib", typical = "$part/views/$views/cbr_part_TT.lib", fast = "$part/views/$views/cbr_part_FF.lib" }
+report = "$part_signoff/report.json"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -67,7 +73,15 @@ reason = "scan flops are swapped in and stitched by location after placement"
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
+# Build folders are variables, so that a run of other folders can be judged
+# (-D build=FOLDER -D part=FOLDER).
+[vars]
+build        = "build/cbr_top"
+part         = "build/cbr_part"
+views        = "10_final"
+part_signoff = "build/signoff/cbr_part"
+
 [files]
-synth = "build/cbr_top/1_synth.v"
-def   = "build/cbr_top/6_final.def"
-gds   = "build/cbr_top/6_final.gds"
+synth = "$build/1_synth.v"
+def   = "$build/10_final.def"
+gds   = "$build/10_final.gds"

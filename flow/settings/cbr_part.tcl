@@ -44,6 +44,7 @@ set settings(counts_depth)   14.0
 # ----------------------------------------------------------------------------
 set settings(place_density)  0.60
 set settings(cell_padding)   0
+set settings(place_routability) {-routability_driven -routability_target_rc_metric 0.9}
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -66,6 +67,40 @@ set settings(pin_groups) {
 set settings(signal_layers)  M2-M6
 set settings(clock_layers)   M4-M6
 set settings(supply_pins)    {M5 M6}
+
+# Global route: capacity held back on each layer, and the rounds against overflow. The
+# kit has no antenna rules and no diode cell.
+set settings(route_adjustments) {M2-M3 0.1 M4 0.0 M5 0.1 M6 0.0}
+set settings(route_iterations)  100
+set settings(antenna_diode)     {}
+
+# Detailed route and fill
+# The fill must match each gap's threshold implant, so every flavour is offered.
+set settings(route_seed)        1
+set settings(fill_cells)        {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend settings(fill_cells) ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+# The tree is built to the 60 ps clock slew limit at the slow corner, with buffers
+# only, so that the SRAMs can be hung on any of its nets. Skew stays within 30 ps, the
+# bound on port registers. Hold is repaired at both corners with 5 ps in hand, what
+# flat timing across the levels costs a partition's paths. After detailed routing a
+# scan input path came out 3.8 ps short at the fast corner, and 10 ps in hand left it
+# no better (runs R6, R7).
+set settings(corners)          {SS FF}
+set settings(clock_buffers)    {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set settings(clock_root)       BUFx16f_ASAP7_75t_SL
+set settings(clock_slew)       60
+set settings(clock_slew_aim)   0.75
+set settings(clock_skew)       30
+set settings(clock_wire_layer) M5
+set settings(hold_margin)      5
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -158,8 +193,8 @@ proc level_regions {core} {
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-# Rails on M1 and M2, M5 straps across the rows and the SRAMs, M6 straps over them; the
-# SRAMs' M4 rails join the M5 straps. The top reaches the M6 straps from M7.
+# Rails on M1 and M2, M5 straps across the rows, M6 straps over them; the SRAMs' M4
+# rails join M5 straps of their own. The top reaches the M6 straps from M7.
 proc define_grid {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -175,7 +210,12 @@ proc define_grid {} {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
+  # The SRAMs get M5 straps of their own at 2.16 um, joined to their M4 rails and to
+  # the M6 straps. With the core straps alone the 8.4 um wide count register file met
+  # one or two VDD straps and dropped 1.51% (limit 1%, run R5).
   define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY MX R180} \
     -cells {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
   add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
 }

@@ -4,7 +4,12 @@
 
 set kit_lef $::env(FLOW_HOME)/platforms/asap7/lef
 set kit_lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set views   build/cbr_part/views
+
+# Partition views: the abstract, and the timing views of the partition stage that the
+# Makefile names for this stage
+set views [file dirname $::env(FLOW_BUILD)]/cbr_part/views
+set timing_views $views/6_detail_place
+if {[info exists ::env(FLOW_PART_VIEWS)]} { set timing_views $::env(FLOW_PART_VIEWS) }
 
 # ----------------------------------------------------------------------------
 # Design
@@ -13,7 +18,7 @@ set views   build/cbr_part/views
 set settings(top)         cbr_top
 set settings(sdc)         constraints/cbr_top.func.sdc
 set settings(macro_lefs)  [list $kit_lef/fakeram_256x64.lef $kit_lef/fakeram7_64x28.lef $views/cbr_part.lef]
-set settings(macro_libs)  [list $kit_lib/fakeram_256x64.lib $kit_lib/fakeram7_64x28.lib $views/cbr_part_%CORNER%.lib]
+set settings(macro_libs)  [list $kit_lib/fakeram_256x64.lib $kit_lib/fakeram7_64x28.lib $timing_views/cbr_part_%CORNER%.lib]
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -66,15 +71,18 @@ set settings(map_rows) {
 # Fetch side
 # The fetch ports and the crossbar keep to a band along the east edge, beside the
 # fetch pins, so that the request and return registers stand at the pins, which leave
-# them 260 ps. The return buses of the partitions meet there.
+# them 260 ps. The return buses of the partitions meet there. At 30 um wide its rows
+# were full, its leaf clock nets slow and global routing overflowed in it (run T-L).
 set settings(fetch_units) {u_fetch_port0.* u_fetch_port1.* u_crossbar.*}
-set settings(fetch_band)  30.0
+set settings(fetch_band)  40.0
+set settings(fetch_span)  {0.18 0.82}
 
 proc level_regions {core} {
   global settings
   lassign $core x0 y0 x1 y1
   set span [expr {$y1 - $y0}]
-  list [list fetch [expr {$x1 - $settings(fetch_band)}] [expr {$y0 + 0.25 * $span}] $x1 [expr {$y0 + 0.75 * $span}] \
+  lassign $settings(fetch_span) low high
+  list [list fetch [expr {$x1 - $settings(fetch_band)}] [expr {$y0 + $low * $span}] $x1 [expr {$y0 + $high * $span}] \
                    $settings(fetch_units)]
 }
 
@@ -83,22 +91,27 @@ proc level_regions {core} {
 # ----------------------------------------------------------------------------
 # The update side on the west edge, draw done, bind and the fetch ports on the east
 # edge with the fetch ports at its middle beside the crossbar, and clocks, resets, the
-# register ring and scan on the south edge.
+# register ring and scan on the south edge. The 1,100 fetch pins take 64% of the east
+# edge, as the crossbar band does: on 44% the wires into the band's ends overflowed
+# (run T-M).
 set settings(pin_layer)      {M5 M7}
 set settings(pin_layer_hor)  {M4 M6}
 set settings(pin_spacing)    2
 set settings(pin_groups) {
   {left   0.20 0.80 {upd_* drw_begin_*}}
-  {right  0.28 0.72 {fch*}}
-  {right  0.74 0.90 {drw_done_* drw_bind_*}}
+  {right  0.18 0.82 {fch*}}
+  {right  0.84 0.96 {drw_done_* drw_bind_*}}
   {bottom 0.35 0.65 {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_* scan_en scan_in* scan_out*}}
 }
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# Placement is routability driven: without it the east column asked for 148% of its
+# tracks at global route (run T-I).
 set settings(place_density)  0.50
 set settings(cell_padding)   0
+set settings(place_routability) {-routability_driven -routability_target_rc_metric 0.9}
 
 # ----------------------------------------------------------------------------
 # Routing and supply
@@ -106,6 +119,38 @@ set settings(cell_padding)   0
 set settings(signal_layers)  M2-M7
 set settings(clock_layers)   M4-M7
 set settings(supply_pins)    {M9}
+
+# Global route: capacity held back on each layer, and the rounds against overflow. The
+# strips carry the east-west wires on M4 and M6 and the partitions are crossed on M7,
+# so these keep all their tracks; with a tenth held back on every layer the strips
+# overflowed (run T-K). The kit has no antenna rules and no diode cell.
+set settings(route_adjustments) {M2-M3 0.1 M4 0.0 M5 0.1 M6-M7 0.0}
+set settings(route_iterations)  100
+set settings(antenna_diode)     {}
+
+# Detailed route and fill
+# The fill must match each gap's threshold implant, so every flavour is offered.
+set settings(route_seed)        1
+set settings(fill_cells)        {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend settings(fill_cells) ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+# As in the partition. The partitions' clock pins are sinks whose insertion delay
+# their timing views give, so the tree reaches them that much earlier.
+set settings(corners)          {SS FF}
+set settings(clock_buffers)    {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set settings(clock_root)       BUFx16f_ASAP7_75t_SL
+set settings(clock_slew)       60
+set settings(clock_slew_aim)   0.75
+set settings(clock_skew)       30
+set settings(clock_wire_layer) M5
+set settings(hold_margin)      5
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -212,4 +257,46 @@ proc define_grid {} {
   define_pdn_grid -name partition -voltage_domains CORE -macro -orient {R0 MX} \
     -cells {cbr_part} -halo {0 0 0 0}
   add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+# Supply bumps stand on the M9 straps, each rail's on every other strap of its own
+# (50 um apart) and every 50 um along it, VSS rows half a pitch from VDD rows. A bump
+# feeds its strap over the 16 um of its pad, so each counts as three feed points along
+# the strap; M9 is thin enough that one point a bump overstates the drop.
+set settings(bump_layer)  M9
+set settings(bump_pitch)  50.0
+set settings(bump_points) {-6.0 0.0 6.0}
+
+proc supply_sources {} {
+  global settings
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set y0 [ord::dbu_to_microns [$core yMin]]
+  set y1 [ord::dbu_to_microns [$core yMax]]
+  set pitch $settings(bump_pitch)
+  set sources {}
+  foreach net {VDD VSS} offset {0 1} {
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $settings(bump_layer)} continue
+        lappend straps [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+    set straps [lsort -real -unique $straps]
+    set points {}
+    for {set index $offset} {$index < [llength $straps]} {incr index 2} {
+      set x [lindex $straps $index]
+      for {set y [expr {$y0 + $pitch / 2 * (1 + $offset)}]} {$y < $y1 - 8.0} {set y [expr {$y + $pitch}]} {
+        foreach step $settings(bump_points) {
+          lappend points [list $settings(bump_layer) $x [expr {$y + $step}]]
+        }
+      }
+    }
+    dict set sources $net $points
+  }
+  return $sources
 }

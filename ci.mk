@@ -1,0 +1,85 @@
+# ============================================================================
+# ci.mk  Continuous integration and model checking targets
+# ============================================================================
+
+CI_OUT      = $(BUILD)/ci
+CI_JOBS    ?= 4
+CI_CHECKS  ?= lock,design,bench,mutants
+
+# ----------------------------------------------------------------------------
+# Function at both levels
+# ----------------------------------------------------------------------------
+# Each level gets its own output folder, since a run empties its folder first.
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/function_$* \
+	  > $(CI_OUT)/function_$*.log 2>&1; status=$$?; cat $(CI_OUT)/function_$*.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Layout at both levels
+# ----------------------------------------------------------------------------
+# The last stage that the flow reaches in CI at each level
+CI_STAGE_cbr_part ?= 6_detail_place
+CI_STAGE_cbr_top  ?= 6_detail_place
+
+$(addprefix ci-gate-,$(LEVELS)): ci-gate-%:
+	python3 scripts/stage_gate.py $* $(CI_STAGE_$*) $(BUILD)/$*/reports/$(CI_STAGE_$*).rpt signoff/pending
+
+# The gate must fail a report with negative slack and overflow
+ci-gate-case:
+	python3 scripts/stage_gate.py cbr_top 8_global_route tests/cases/bad_stage.rpt /dev/null \
+	  && { echo "stage_gate passed a failing report"; exit 1; } || true
+	@echo "stage_gate failed the bad report, as it must"
+
+# An equivalence check that fails or ends undecided fails CI, unless signoff/pending
+# lists it under equivalence/LEVEL with its reason. A listed check that passes fails too,
+# so that the row is removed.
+$(addprefix ci-equivalence-,$(LEVELS)): ci-equivalence-%:
+	@listed=$$(grep -c "^equivalence/$* " signoff/pending 2>/dev/null || true); \
+	if $(MAKE) equivalence-$*; then \
+	  if [ "$$listed" != "0" ] && [ -n "$$listed" ]; then echo "FAIL  equivalence/$*: passes but is listed in signoff/pending, remove the row"; exit 1; fi; \
+	  echo "PASS  equivalence/$*"; \
+	elif [ "$$listed" != "0" ] && [ -n "$$listed" ]; then \
+	  echo "OPEN  equivalence/$*: not proved, listed in signoff/pending"; \
+	else \
+	  echo "FAIL  equivalence/$*"; exit 1; \
+	fi
+
+ci-layout-checks:
+	$(MAKE) -k ci-gate-cbr_part ci-gate-cbr_top ci-gate-case \
+	  early-cbr_part early-cbr_top \
+	  check-floorplan-cbr_part check-floorplan-cbr_top check-floorplan-case; layout=$$?; \
+	$(MAKE) -k ci-equivalence-cbr_part ci-equivalence-cbr_top equivalence-case; equivalence=$$?; \
+	test $$layout -eq 0 -a $$equivalence -eq 0
+
+# ----------------------------------------------------------------------------
+# Everything that CI runs
+# ----------------------------------------------------------------------------
+# The top's sign-off configuration reads the supply feed points that the power grid
+# stage writes, so both levels are placed before the function checks start.
+ci:
+	$(MAKE) place
+	$(MAKE) -k -j 3 ci-function-cbr_part ci-function-cbr_top ci-layout-checks
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level, outside CI
+# ----------------------------------------------------------------------------
+# Both levels are rebuilt to GDS, and the partition is signed off before the top,
+# whose levels check reads the partition's report. A failing verdict of the partition
+# does not stop the top's run.
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) route
+	signoff run signoff/cbr_part.toml -j $(SIGNOFF_JOBS); part=$$?; \
+	signoff run signoff/cbr_top.toml -j $(SIGNOFF_JOBS); top=$$?; \
+	test $$part -eq 0 -a $$top -eq 0
+
+# ----------------------------------------------------------------------------
+# Protocol models, outside CI
+# ----------------------------------------------------------------------------
+model:
+	$(MAKE) -f model/model.mk
+
+.PHONY: ci ci-layout-checks ci-gate-case model signoff $(addprefix ci-equivalence-,$(LEVELS)) $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-gate-,$(LEVELS))

@@ -1,0 +1,142 @@
+# ============================================================================
+# cts.tcl  Register clock tree, SRAM clocks and timing repair
+# ============================================================================
+
+source flow/common.tcl
+load_stage 6_detail_place $settings(corners)
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead
+# of the registers, and hold repair would pay for the difference. Their clock pins are
+# taken off before the tree is built and hung on the register tree after it.
+set sram_pins {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter is_memory] -filter "is_clock == 1"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  lappend sram_pins [list $pin $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+puts "SRAM clock pins off the tree: [llength $sram_pins]"
+
+# ----------------------------------------------------------------------------
+# Register tree
+# ----------------------------------------------------------------------------
+# The tree aims a quarter under the slew limit at the slow corner. Wires at global
+# route came out about a fifth heavier than the placement estimate that the tree is
+# built on.
+set slew_aim [expr {$settings(clock_slew_aim) * $settings(clock_slew)}]
+clock_tree_synthesis -buf_list $settings(clock_buffers) -root_buf $settings(clock_root) \
+  -max_slew $slew_aim -max_sink_slew $settings(clock_slew) -max_skew $settings(clock_skew) -no_inverters
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Tree buffers below a net, through buffers alone, that drive register clock pins
+# directly. Clock gates stop the walk, so the leaves carry the same gated clock as
+# the net.
+proc tree_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set output [lindex [lmap it [$inst getITerms] { expr {[$it isOutputSignal] ? $it : [continue]} }] 0]
+    set below [$output getNet]
+    if {$below eq "NULL"} continue
+    foreach load [$below getITerms] {
+      if {[$load isInputSignal] && [regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+        lappend leaves $inst
+        break
+      }
+    }
+    lappend leaves {*}[tree_leaves $below]
+  }
+  return $leaves
+}
+
+# Each SRAM takes the place of a leaf buffer of its own clock, ungated or behind its
+# gate: one buffer of its own at the pin, just outside the keep-out, fed from the net
+# that feeds the nearest such leaf buffer. Its clock
+# so passes as many buffers as that of the registers around it, and the buffer drives
+# the 25 fF clock pin over a short wire. A long wire from a leaf net gave the pin 90 to
+# 110 ps of slew, and buffers hung two levels up overloaded the upper nets.
+set offset [expr {$settings(macro_halo) + 1.0}]
+set sram_buffer [lindex $settings(clock_buffers) end-1]
+foreach entry $sram_pins {
+  lassign $entry pin iterm root
+  lassign [center [$iterm getBBox]] px py
+  set best ""
+  foreach leaf [tree_leaves $root] {
+    lassign [center [$leaf getBBox]] dx dy
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$best eq "" || $distance < $nearest} {
+      set best $leaf
+      set nearest $distance
+    }
+  }
+  set sram [$iterm getInst]
+  set pin_name [[$iterm getMTerm] getName]
+  if {$best eq "" || [input_net $best] eq "NULL"} {
+    # A clock with no tree below it: the pin goes back on its own net
+    $iterm connect $root
+    puts "SRAM [$sram getName]/$pin_name: no leaf buffer, back on [$root getName]"
+    continue
+  }
+
+  set feed [input_net $best]
+  $iterm connect $feed
+  lassign [center [$sram getBBox]] mx my
+  set side [expr {$px < $mx ? -1 : 1}]
+  set name [string map {\\ {} [ _ ] _ . _} [$sram getName]]_$pin_name
+  insert_buffer -buffer_cell $sram_buffer -load_pins $pin \
+    -location [list [expr {[ord::dbu_to_microns $px] + $side * $offset}] [ord::dbu_to_microns $py]] \
+    -buffer_name ${name}_clock -net_name ${name}_clock
+  puts [format "SRAM %s/%s: fed from %s beside leaf %s, %.1f um from the pin" [$sram getName] $pin_name \
+    [$feed getName] [$best getName] [ord::dbu_to_microns $nearest]]
+}
+
+# Clock nets over the aim, the SRAMs' feeding nets among them, get stronger drivers
+estimate_parasitics -placement
+repair_clock_slew $slew_aim
+
+# ----------------------------------------------------------------------------
+# Constraints behind the tree
+# ----------------------------------------------------------------------------
+# Read again, so that the port delays count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $settings(hold_margin)
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_cts -out_file $build_dir/reports/7_cts_tree.rpt
+report_clock_skew -digits 1 > $build_dir/reports/7_cts_skew.rpt
+report_stage 7_cts [clock_figures $settings(clock_slew)]
+save_stage 7_cts

@@ -1,0 +1,25 @@
+# ============================================================================
+# finish.tcl  Final database, netlist, parasitics and reports
+# ============================================================================
+
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage 9_detail_route $settings(corners)
+
+# Supplies of every cell, fill and taps included
+connect_supplies
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Final database and netlist
+# ----------------------------------------------------------------------------
+save_stage 10_final
+write_verilog $build_dir/10_final.v
+
+# ----------------------------------------------------------------------------
+# Parasitics and reports
+# ----------------------------------------------------------------------------
+extract_wires
+report_stage 10_final [dict merge \
+  [dict create "router violations" [count_markers $build_dir/reports/9_detail_route_drc.rpt]] \
+  [clock_figures $settings(clock_slew)]]

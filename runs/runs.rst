@@ -1,0 +1,43 @@
+==============================================================================
+Layout runs
+==============================================================================
+
+Every layout run that decided something is listed below, with the stage that it
+reached. Setup figures are at the slow corner, and hold is the worse of the slow
+and fast corners once the clock tree stands (placement runs time hold at the slow
+corner with ideal clocks). Overflow is in global-routing tracks and DRC in router
+markers. Area is the cell area without fill, in um2. A dash marks a figure that the
+stage does not give, and n/r one that the run did not record. The records beside
+this table give the paths and reasons.
+
+========  =========  ===============  =============  ========  ==========  ======  ========  =====  =======  =======
+Run       Level      Record           Stage          WNS ps    TNS ps      Hold    Overflow  DRC    Area     Cells
+========  =========  ===============  =============  ========  ==========  ======  ========  =====  =======  =======
+P1        partition  place-first      detail place   -129.2    -106,096    18.3    -         -      n/r      51,975
+P2        partition  place-first      detail place   -4.9      -4.9        15.0    -         -      n/r      51,975
+P3        partition  place-first      detail place   +9.0      0           14.9    -         -      n/r      52,060
+T-A       top        place-first      detail place   -327.7    -44,523     20.3    -         -      n/r      85,248
+T-B       top        place-first      detail place   -578.5    -399,161    22.8    -         -      n/r      98,037
+T-C       top        place-first      detail place   -497.2    -502,828    18.4    -         -      n/r      86,350
+T-D       top        place-first      detail place   -621.1    -72,441     24.5    -         -      n/r      93,074
+T-E       top        place-first      detail place   -258.0    -17,100     24.4    -         -      n/r      87,687
+T-F       top        place-first      detail place   -302.7    -14,876     24.3    -         -      n/r      86,848
+R1        partition  route-first      final          +6.5      0           3.6     0         0      21,450   57,717
+R2        partition  route-first      final          +8.1      0           3.5     0         0      21,520   57,769
+R3        partition  route-first      final          +10.7     0           3.8     0         0      21,517   57,878
+R4        partition  route-first      final          -25.3     -1,229      -35.3   0         0      21,601   59,093
+R5        partition  route-first      final          +18.2     0           5.7     0         0      21,615   59,469
+R6        partition  route-first      final          +20.7     0           -2.5    0         0      21,681   60,385
+R7        partition  route-first      final          +14.6     0           -3.4    0         0      21,752   61,163
+T-G       top        route-first      global route   -839.4    -662,457    0.9     34        -      152,852  152,557
+T-H       top        route-first      global route   -574.9    -787,778    0.9     46        -      150,099  121,352
+T-I       top        route-first      global route   -956.9    -4,311,361  -148.5  6,716     -      151,976  134,821
+T-J       top        route-first      global route   -613.2    -174,788    1.3     56        -      150,577  114,469
+T-K       top        route-first      global route   -668.9    -448,726    -8.5    6         -      149,902  115,084
+T-L       top        route-first      global route   -476.5    -172,720    1.4     3         -      151,276  120,576
+T-M       top        route-first      global route   -290.9    -253,477    -6.1    41        -      151,238  121,766
+T-N       top        route-first      global route   -505.4    -287,046    0.5     6         -      150,811  118,697
+T-O       top        route-first      global route   -562.8    -376,910    -80.2   2         -      151,261  119,198
+T-P       top        route-first      final          -388.6    -222,206    -15.5   3         739    150,965  125,148
+T-Q       top        route-first      final          -447.5    -295,049    -2.1    4         811    150,932  123,092
+========  =========  ===============  =============  ========  ==========  ======  ========  =====  =======  =======

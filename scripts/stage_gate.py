@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+# ============================================================================
+# stage_gate.py  Fail a layout stage on slack, overflow or violations
+# ============================================================================
+"""Usage: stage_gate.py LEVEL STAGE REPORT [PENDING]
+
+Reads the summary line that the flow appends to each stage report and fails on
+negative setup or hold slack at any loaded corner, global-route overflow, router
+violations or an unreached clock slew limit, unless signoff/pending lists the
+miss under the key flow/LEVEL/STAGE/FIGURE (setup, hold, overflow, violations,
+clock_slew). A pending row whose miss has gone fails too, so the list stays
+current. A report without its summary line fails.
+"""
+
+import re
+import sys
+
+
+def pending_keys(path):
+    keys = set()
+    try:
+        with open(path) as handle:
+            for line in handle:
+                line = line.strip()
+                if line and not line.startswith("#"):
+                    keys.add(line.split()[0])
+    except FileNotFoundError:
+        pass
+    return keys
+
+
+def summary_line(path, stage):
+    found = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith(stage + ":"):
+                found = line.strip()
+    return found
+
+
+def misses(summary):
+    found = {}
+
+    for corner, setup, hold in re.findall(
+            r"(?:(\w+) )?setup WNS (-?[0-9.]+) ps, TNS -?[0-9.]+ ps, hold WNS (-?[0-9.]+) ps", summary):
+        label = corner or "default"
+        if float(setup) < 0:
+            found.setdefault("setup", []).append(f"{label} {setup} ps")
+        if float(hold) < 0:
+            found.setdefault("hold", []).append(f"{label} {hold} ps")
+    if "setup WNS" not in summary:
+        raise ValueError("no slack figures")
+
+    overflow = re.search(r"overflow (\d+)", summary)
+    if overflow and int(overflow.group(1)) > 0:
+        found["overflow"] = [overflow.group(1)]
+
+    violations = re.search(r"violations (\d+)", summary)
+    if violations and int(violations.group(1)) > 0:
+        found["violations"] = [violations.group(1)]
+
+    slew = re.search(r"clock slew ([0-9.]+) ps \((\d+) pins over", summary)
+    if slew and int(slew.group(2)) > 0:
+        found["clock_slew"] = [f"{slew.group(1)} ps, {slew.group(2)} pins over the limit"]
+
+    return found
+
+
+def main():
+    if len(sys.argv) not in (4, 5):
+        print(__doc__)
+        return 2
+    level, stage, report = sys.argv[1:4]
+    pending = pending_keys(sys.argv[4] if len(sys.argv) == 5 else "signoff/pending")
+
+    try:
+        summary = summary_line(report, stage)
+    except FileNotFoundError:
+        print(f"FAIL  {level} {stage}: no report {report}")
+        return 1
+    if summary is None:
+        print(f"FAIL  {level} {stage}: {report} has no summary line for {stage}")
+        return 1
+    try:
+        found = misses(summary)
+    except ValueError as error:
+        print(f"FAIL  {level} {stage}: summary line unread ({error}): {summary}")
+        return 1
+
+    status = 0
+    for figure in ("setup", "hold", "overflow", "violations", "clock_slew"):
+        key = f"flow/{level}/{stage}/{figure}"
+        if figure in found:
+            detail = "; ".join(found[figure])
+            if key in pending:
+                print(f"OPEN  {key}: {detail} (listed in signoff/pending)")
+            else:
+                print(f"FAIL  {key}: {detail}")
+                status = 1
+        elif key in pending:
+            print(f"FAIL  {key}: listed in signoff/pending but met, remove the row")
+            status = 1
+        else:
+            print(f"PASS  {key}")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
