@@ -116,7 +116,9 @@ argument, and the Murphi models run by ``make model``.
      - The raw entry goes to the partition, whose first stage corrects it and
        makes the zero line for an invalid entry. The path stays at 10 edges.
      - placed timing at SS of the map read stage and the partition input
-       stage, open until the run is recorded in runs/
+       stage. The routed partition meets setup (run R6, +20.7 ps). The top's
+       map read stage is not among its worst paths in run Q3, but the top
+       does not meet timing yet, so this stays open
    * - R9
      - The busiest north-strip cut needs about 1,230 wires, and a 40 um strip
        offers about 1,094 M4 and M6 tracks after the global-route adjustment,
@@ -124,8 +126,9 @@ argument, and the Murphi models run by ``make model``.
      - medium
      - The strips are 50 um (about 1,366 tracks), and the outline is derived
        again at about 724 um by 362 um.
-     - the top's global-route congestion map over the strips, open until the
-       run is recorded in runs/
+     - the top's global-route congestion map over the strips. Run T-Q left 4
+       tracks of overflow and 811 router markers near the partitions' pin
+       edges, so this stays open
    * - R10
      - The kit's SRAM models OR each write into the stored word and return
        unknowns after an idle cycle, so every rewrite of a reallocated line or a
