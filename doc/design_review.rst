@@ -117,7 +117,7 @@ argument, and the Murphi models run by ``make model``.
        makes the zero line for an invalid entry. The path stays at 10 edges.
      - placed timing at SS of the map read stage and the partition input
        stage. The routed partition meets setup (run R6, +20.7 ps). The top's
-       map read stage is not among its worst paths in run Q3, but the top
+       map read stage is not among its worst paths in run V3, but the top
        does not meet timing yet, so this stays open
    * - R9
      - The busiest north-strip cut needs about 1,230 wires, and a 40 um strip

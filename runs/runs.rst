@@ -40,4 +40,9 @@ T-N       top        route-first      global route   -505.4    -287,046    0.5  
 T-O       top        route-first      global route   -562.8    -376,910    -80.2   2         -      151,261  119,198
 T-P       top        route-first      final          -388.6    -222,206    -15.5   3         739    150,965  125,148
 T-Q       top        route-first      final          -447.5    -295,049    -2.1    4         811    150,932  123,092
+U0        top        top-rtl-timing   detail place   -222.2    -19,700     n/r     -         -      n/r      n/r
+U21       top        top-rtl-timing   detail place   -136.0    -5,910      n/r     -         -      n/r      n/r
+V3        top        top-rtl-timing   detail place   -63.3     -2,860      n/r     -         -      n/r      n/r
+CI-P      partition  (CI, bcc9fc4)    detail place   -4.3      -4.3        14.8    -         -      20,899   52,066
+CI-T      top        (CI, bcc9fc4)    detail place   -88.7     -2,822      24.4    -         -      148,736  97,148
 ========  =========  ===============  =============  ========  ==========  ======  ========  =====  =======  =======
