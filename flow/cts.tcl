@@ -126,7 +126,7 @@ report_clock_skew -digits 1
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 repair_timing -hold -hold_margin $settings(hold_margin)
 
 detailed_placement

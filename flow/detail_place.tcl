@@ -17,9 +17,15 @@ repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 # Slew, capacitance and fan-out
 repair_design
 
-# Setup at the slow corner, before the clock tree
+# Setup at the slow corner, before the clock tree. Legalizing moves repair buffers that
+# global placement left over the partitions and SRAMs by up to 60 um, which cost the top
+# 50 ps, so the repair runs again on the legal placement.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
 
 # Legal placement
 detailed_placement

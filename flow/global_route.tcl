@@ -38,7 +38,7 @@ estimate_parasitics -global_routing
 repair_clock_slew $settings(clock_slew)
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 repair_timing -hold -hold_margin $settings(hold_margin)
 detailed_placement
 check_placement -verbose
