@@ -71,6 +71,54 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+# Both reset pins are asynchronous and enter three-stage synchronizers of their own
+# domain. Test modes hold the domains on one clock, so these entries are functional.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.u_sync.stage"]
+modes  = ["func"]
+reason = "core reset pin into the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring.u_ring_reset_sync.u_sync.stage"]
+modes  = ["func"]
+reason = "ring reset pin into the ring_clk reset synchronizer"
+
+# The synchronized core reset also reaches the ring stop, which reports the core as in
+# reset, through a synchronizer in the ring_clk domain.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_east.rst_n"]
+to     = ["u_ring.u_stop.u_core_reset_sync.stage"]
+reason = "core reset state, a level, into the ring stop"
+
+# Register ring transfers: a four-phase request and acknowledge, each through a
+# two-stage synchronizer, and words held steady from the request until the
+# acknowledge returns.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_status_handshake.request", "u_ring.u_status_handshake.acknowledge",
+          "u_ring.u_write_handshake.request", "u_ring.u_write_handshake.acknowledge"]
+reason = "four-phase handshake levels"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_core.status_held"]
+to     = ["u_ring.u_stop.status_copy"]
+reason = "status words held in the clk domain while the status request is up, copied on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_stop.write_held"]
+to     = ["u_ring.u_core.write_received"]
+reason = "ring writes held in the ring_clk domain while the write request is up, taken on the synchronized request"
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 # Build folders are variables, so that a run of other folders can be judged
