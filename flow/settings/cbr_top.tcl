@@ -229,6 +229,50 @@ proc compare_names {a b} {
 # whole die that land on the partitions' M6 straps, and an M8 and M9 mesh fed at the
 # bumps. Via pitches between M6 and M7 and between M8 and M9 keep the deck's cut
 # spacing, which the default arrays break.
+# M6 strap offset
+# The partitions' pins stand on M5 at their pin edges, and the top's wires drop from
+# them to M4 on the first tracks outside. An M6 strap pair within 0.2 um of the north
+# pin edges, and the M5 straps that end on it, left about 450 router violations there
+# (run T-R). The pairs are set at the phase of their pitch that keeps them furthest from
+# every pin edge.
+proc strap_offset {width spacing pitch} {
+  set block [ord::get_db_block]
+  set y0 [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "cbr_part"} continue
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] eq "MX" ? [$box yMin] : [$box yMax]}]
+    lappend edges [expr {[ord::dbu_to_microns $edge] - $y0}]
+  }
+  if {$edges eq ""} { error "no partition pin edges" }
+  set low  [expr {-$width / 2}]
+  set high [expr {1.5 * $width + $spacing}]
+  set best_offset 0.0
+  set best_clearance -1.0
+  for {set step 0} {$step < round($pitch / 0.009)} {incr step} {
+    set offset [expr {$step * 0.009}]
+    set clearance $pitch
+    foreach edge $edges {
+      set phase [expr {fmod($edge - $offset, $pitch)}]
+      if {$phase < 0} { set phase [expr {$phase + $pitch}] }
+      if {$phase >= $low + $pitch} { set phase [expr {$phase - $pitch}] }
+      if {$phase >= $low && $phase <= $high} {
+        set distance 0.0
+      } else {
+        set distance [expr {min($phase - $high, $pitch + $low - $phase)}]
+      }
+      set clearance [expr {min($clearance, $distance)}]
+    }
+    if {$clearance > $best_clearance + 1e-6} {
+      set best_clearance $clearance
+      set best_offset $offset
+    }
+  }
+  puts [format "M6 strap offset %.3f um, %.2f um clear of the partition pin edges" $best_offset $best_clearance]
+  return $best_offset
+}
+
 proc define_grid {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -239,7 +283,7 @@ proc define_grid {} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset [strap_offset 0.288 0.096 5.4]
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 1.0
   add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 2.0
   add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 2.0
