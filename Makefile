@@ -190,6 +190,7 @@ rebuild:
 	$(MAKE) place
 
 include ci.mk
+include timing.mk
 
 .DELETE_ON_ERROR:
 .PHONY: place route rebuild views-cbr_part clean $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-case $(addprefix early-,$(LEVELS))
