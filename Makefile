@@ -191,6 +191,7 @@ rebuild:
 
 include ci.mk
 include timing.mk
+include checks.mk
 
 .DELETE_ON_ERROR:
 .PHONY: place route rebuild views-cbr_part clean $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-case $(addprefix early-,$(LEVELS))
