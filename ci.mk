@@ -18,12 +18,25 @@ $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 # ----------------------------------------------------------------------------
 # Layout at both levels
 # ----------------------------------------------------------------------------
-# The last stage that the flow reaches in CI at each level
-CI_STAGE_cbr_part ?= 6_detail_place
-CI_STAGE_cbr_top  ?= 6_detail_place
+# The gate reads the overflow of global route, and slack on extracted wires, router
+# violations and clock slew of the final stage. Global route may go on with overflow
+# in CI, so that the gate reports it against signoff/pending instead of the flow
+# stopping there.
+CI_OVERFLOW_LIMIT  ?= 100
 
 $(addprefix ci-gate-,$(LEVELS)): ci-gate-%:
-	python3 scripts/stage_gate.py $* $(CI_STAGE_$*) $(BUILD)/$*/reports/$(CI_STAGE_$*).rpt signoff/pending
+	python3 scripts/stage_gate.py --figures=overflow $* 8_global_route $(BUILD)/$*/reports/8_global_route.rpt signoff/pending; \
+	global=$$?; python3 scripts/stage_gate.py $* 10_final $(BUILD)/$*/reports/10_final.rpt signoff/pending; \
+	final=$$?; test $$global -eq 0 -a $$final -eq 0
+
+# Routed levels: legal macros, connected supplies and fully routed nets, by the
+# sign-off command's own checks, each level in a folder of its own
+CI_ROUTED_CHECKS ?= macros,grid,routing
+
+$(addprefix ci-routed-,$(LEVELS)): ci-routed-%:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/$*.toml --only $(CI_ROUTED_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/routed_$* \
+	  > $(CI_OUT)/routed_$*.log 2>&1; status=$$?; cat $(CI_OUT)/routed_$*.log; exit $$status
 
 # The gate must fail a report with negative slack and overflow
 ci-gate-case:
@@ -46,9 +59,12 @@ $(addprefix ci-equivalence-,$(LEVELS)): ci-equivalence-%:
 	fi
 
 ci-layout-checks:
-	$(MAKE) -k ci-gate-cbr_part ci-gate-cbr_top ci-gate-case \
+	$(MAKE) -k -j 3 ci-gate-cbr_part ci-gate-cbr_top ci-gate-case \
 	  early-cbr_part early-cbr_top \
-	  check-floorplan-cbr_part check-floorplan-cbr_top check-floorplan-case; layout=$$?; \
+	  check-floorplan-cbr_part check-floorplan-cbr_top check-floorplan-case \
+	  ci-routed-cbr_part ci-routed-cbr_top \
+	  scan-shift-cbr_part scan-shift-cbr_top scan-shift-case \
+	  reset-x reset-x-case layout-metrics-case; layout=$$?; \
 	$(MAKE) -k ci-equivalence-cbr_part ci-equivalence-cbr_top equivalence-case; equivalence=$$?; \
 	test $$layout -eq 0 -a $$equivalence -eq 0
 
@@ -56,10 +72,15 @@ ci-layout-checks:
 # Everything that CI runs
 # ----------------------------------------------------------------------------
 # The top's sign-off configuration reads the supply feed points that the power grid
-# stage writes, so both levels are placed before the function checks start.
+# stage writes, so the top's grid stands before the function checks start. The flow
+# then runs to GDS at both levels beside them, and the layout checks follow it.
 ci:
-	$(MAKE) place
-	$(MAKE) -k -j 3 ci-function-cbr_part ci-function-cbr_top ci-layout-checks
+	$(MAKE) pdn-cbr_top
+	$(MAKE) -k -j 3 ci-function-cbr_part ci-function-cbr_top ci-layout
+
+ci-layout:
+	$(MAKE) route OVERFLOW_LIMIT=$(CI_OVERFLOW_LIMIT)
+	$(MAKE) ci-layout-checks
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level, outside CI
@@ -82,4 +103,4 @@ signoff:
 model:
 	$(MAKE) -f model/model.mk
 
-.PHONY: ci ci-layout-checks ci-gate-case model signoff $(addprefix ci-equivalence-,$(LEVELS)) $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-gate-,$(LEVELS))
+.PHONY: ci ci-layout ci-layout-checks $(addprefix ci-routed-,$(LEVELS)) ci-gate-case model signoff $(addprefix ci-equivalence-,$(LEVELS)) $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-gate-,$(LEVELS))

@@ -2,14 +2,15 @@
 # ============================================================================
 # stage_gate.py  Fail a layout stage on slack, overflow or violations
 # ============================================================================
-"""Usage: stage_gate.py LEVEL STAGE REPORT [PENDING]
+"""Usage: stage_gate.py [--figures=NAME,...] LEVEL STAGE REPORT [PENDING]
 
 Reads the summary line that the flow appends to each stage report and fails on
 negative setup or hold slack at any loaded corner, global-route overflow, router
 violations or an unreached clock slew limit, unless signoff/pending lists the
 miss under the key flow/LEVEL/STAGE/FIGURE (setup, hold, overflow, violations,
 clock_slew). A pending row whose miss has gone fails too, so the list stays
-current. A report without its summary line fails.
+current. A report without its summary line fails. With --figures the gate
+judges only the named figures, and each must stand in the summary line.
 """
 
 import re
@@ -66,12 +67,25 @@ def misses(summary):
     return found
 
 
+ALL_FIGURES = ("setup", "hold", "overflow", "violations", "clock_slew")
+SUMMARY_WORDS = {"setup": "setup WNS", "hold": "hold WNS", "overflow": "overflow ",
+                 "violations": "violations ", "clock_slew": "clock slew "}
+
+
 def main():
-    if len(sys.argv) not in (4, 5):
+    arguments = sys.argv[1:]
+    figures = ALL_FIGURES
+    if arguments and arguments[0].startswith("--figures="):
+        figures = tuple(arguments.pop(0).split("=", 1)[1].split(","))
+        unknown = [figure for figure in figures if figure not in ALL_FIGURES]
+        if unknown:
+            print(f"stage_gate.py: unknown figures {unknown}")
+            return 2
+    if len(arguments) not in (3, 4):
         print(__doc__)
         return 2
-    level, stage, report = sys.argv[1:4]
-    pending = pending_keys(sys.argv[4] if len(sys.argv) == 5 else "signoff/pending")
+    level, stage, report = arguments[0:3]
+    pending = pending_keys(arguments[3] if len(arguments) == 4 else "signoff/pending")
 
     try:
         summary = summary_line(report, stage)
@@ -88,8 +102,12 @@ def main():
         return 1
 
     status = 0
-    for figure in ("setup", "hold", "overflow", "violations", "clock_slew"):
+    for figure in figures:
         key = f"flow/{level}/{stage}/{figure}"
+        if figures != ALL_FIGURES and SUMMARY_WORDS[figure] not in summary:
+            print(f"FAIL  {key}: no {figure} figure in the summary line of {report}")
+            status = 1
+            continue
         if figure in found:
             detail = "; ".join(found[figure])
             if key in pending:
