@@ -45,4 +45,8 @@ U21       top        top-rtl-timing   detail place   -136.0    -5,910      n/r  
 V3        top        top-rtl-timing   detail place   -63.3     -2,860      n/r     -         -      n/r      n/r
 CI-P      partition  (CI, bcc9fc4)    detail place   -4.3      -4.3        14.8    -         -      20,899   52,066
 CI-T      top        (CI, bcc9fc4)    detail place   -88.7     -2,822      24.4    -         -      148,736  97,148
+P4        partition  top-routing      detail place   +16.9     0           14.8    -         -      20,870   51,780
+R8        partition  top-routing      final          +9.7      0           3.5     0         0      21,519   58,541
+T-R       top        top-routing      final          -146.2    -45,720     -11.0   4         784    152,305  127,096
+T-S       top        top-routing      final          -136.5    -20,640     -12.5   11        46     152,353  130,593
 ========  =========  ===============  =============  ========  ==========  ======  ========  =====  =======  =======
