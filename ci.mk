@@ -30,12 +30,15 @@ $(addprefix ci-gate-,$(LEVELS)): ci-gate-%:
 	final=$$?; test $$global -eq 0 -a $$final -eq 0
 
 # Routed levels: legal macros, connected supplies and fully routed nets, by the
-# sign-off command's own checks, each level in a folder of its own
-CI_ROUTED_CHECKS ?= macros,grid,routing
+# sign-off command's own checks, each level in a folder of its own. At the top the
+# routing check took over 20 minutes (run T-S), so CI leaves it to the whole run and
+# holds the top's router violations and opens to the stage gate.
+CI_ROUTED_CHECKS_cbr_part ?= macros,grid,routing
+CI_ROUTED_CHECKS_cbr_top  ?= macros,grid
 
 $(addprefix ci-routed-,$(LEVELS)): ci-routed-%:
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/$*.toml --only $(CI_ROUTED_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/routed_$* \
+	signoff run signoff/$*.toml --only $(CI_ROUTED_CHECKS_$*) -j $(CI_JOBS) --out $(CI_OUT)/routed_$* \
 	  > $(CI_OUT)/routed_$*.log 2>&1; status=$$?; cat $(CI_OUT)/routed_$*.log; exit $$status
 
 # The gate must fail a report with negative slack and overflow
