@@ -240,8 +240,9 @@ updates to lines sharing a map word        each is kept; map words are written
                                            whole from the slot's registers
 update and begin on one edge               update first
 update after a begin, same slot            new version; the draw is unchanged
-fetch and merge on one lane                the merge takes its lane slots, the
-                                           fetch waits; data is as in 2.4
+fetch and merge on one lane                a reserved merge slot holds the
+                                           fetch back, an offered merge read
+                                           gives way; data is as in 2.4
 fetch of a line with a merge in flight     sees the merge if the update was
                                            accepted before the draw's begin
 two ports on one partition, same cycle     port turns alternate; each port's
@@ -390,20 +391,40 @@ The top sends at most one fetch a cycle to a partition.
 for a merge at edge ``E+5``. The top then sends no fetch for lane ``k`` that
 would reach the pin register at edge ``E+4``.
 
-A merge captured at the pin register at edge ``M`` has its slots decided in
-the cycle after edge ``M+1``, at least six cycles ahead of the first of them. A
-merge that reads its source takes a read slot and a write slot five edges
+A merge that reads its source takes a read slot and a write slot five edges
 later. A merge that needs no read (``mq_full``, a zero or poisoned source, or a
-source held in the buffer) takes a write slot alone. A lane writes its merges
-in arrival order, so the slots fall as follows.
+source held in the buffer) takes a write slot alone. A lane decides the slots of
+its merges one at a time in arrival order and writes them in that order. A
+merge captured at the pin register at edge ``M`` may decide from the cycle
+after edge ``M+1`` on, once every earlier merge of its lane has decided. Every
+write is reserved on ``lb_busy``.
 
-* A reading merge reads at the first edge ``R`` from ``M+7`` on at which
-  neither ``R`` nor ``R+5`` is taken and ``R+5`` follows the previous write of
-  its lane, and writes at ``R+5``. ``R`` is at most ``M+9``, so the write comes
-  by edge ``M+14``.
-* A write-only merge writes at the first edge from ``M+7`` on that follows the
-  previous write of its lane, by edge ``M+13``. Behind a reading merge that
-  arrived one cycle earlier it waits five or six edges past ``M+7``.
+A fetch that reaches the pin register at edge ``E`` reads at ``E+1``, and its
+lane then expects another fetch at ``E+9``, since a fetch stream that visits
+the lanes in turn comes back after eight edges. A fetch whose entry is invalid
+or uncorrectable counts for both lanes. In the cycle after edge ``D`` the
+oldest undecided merge of a lane falls in one of the cases below.
+
+* A reading merge offers its read for edge ``D+1`` when neither ``D+1`` nor
+  ``D+6`` is reserved, ``D+6`` follows the previous write of its lane and no
+  fetch is expected at ``D+6``. A fetch at the pin register whose entry
+  decodes as valid and names this lane takes edge ``D+1`` instead, and the
+  merge offers again in a later cycle. Otherwise the merge reads at ``D+1``
+  and reserves its write at ``D+6``.
+* A write-only merge reserves the first edge from ``D+6`` to ``D+8`` that is
+  not reserved, follows the previous write of its lane and has no fetch
+  expected. While there is none it waits.
+* A merge that has been the oldest undecided one for seven cycles reserves
+  its slots without regard to fetches. A reading merge then reads at the first
+  edge ``R`` from ``D+6`` on at which neither ``R`` nor ``R+5`` is reserved and
+  ``R+5`` follows the previous write of its lane, at most two edges past the
+  first edge that the previous write allows, and writes at ``R+5``. A
+  write-only merge writes at the first edge from ``D+6`` on that follows the
+  previous write.
+
+An offered read is not announced on ``lb_busy``, so it never delays a fetch.
+Under the even interleaving of section 3.4 a merge therefore delays a fetch
+only in the cycles after a fetch stream has changed its pattern.
 
 ``mq_ready[k]`` is high in the cycle after each write.
 

@@ -202,10 +202,11 @@ return mux          one 512-bit return bus with its port number and error flag
 
 A lane does one operation a cycle. A fetch or a full-line write is one
 operation, and a partial-line merge is two (a read and a write). Fetches come
-first. A reading merge reads at most two cycles past its earliest slot, and a
-lane writes in arrival order, so a write-only merge can wait behind the write
-of a reading merge ahead of it. The interface specification, section 7.3,
-gives the exact slots and bounds.
+first. A reading merge reads in a slot that no fetch takes, and both its write
+and a write-only merge avoid the slots where the lane expects a fetch, eight
+cycles after the last one. Only a merge that waited seven cycles reserves its
+slots regardless. A lane writes in arrival order. The interface specification,
+section 7.3, gives the exact slots.
 
 5. Fetch path
 =============
@@ -271,9 +272,10 @@ models check the rules.
    needs a new version waits until all 16 words of the present version are
    written and all of its increments have been sent. An update to a line
    already written in the current version merges in place.
-2. The partition decides each merge's read and write slots at least six cycles
-   ahead and announces them on ``lb_busy``. The top sends no fetch into an
-   announced slot.
+2. The partition announces each merge's write slot on ``lb_busy`` at least five
+   cycles ahead, and also the read slot of a merge that waited seven cycles.
+   The top sends no fetch into an announced slot. Any other merge read goes
+   only in a slot that no fetch takes.
 3. The write-combining buffer holds each line from its merge's arrival to its
    SRAM write, and serves fetches and later merges of that line.
 4. A draw's bind is given only after every map word of the versions it binds is

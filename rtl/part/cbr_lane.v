@@ -7,8 +7,11 @@ module cbr_lane (
   input          rst_n,
   input          scan_en,
 
-  // Fetch at the pin stage, for a valid entry of this lane
+  // Fetch at the pin stage: a read of this lane, an entry naming this lane,
+  // and any fetch that may be for this lane
   input          fetch_valid,
+  input          fetch_here,
+  input          fetch_claim,
   input  [7:0]   fetch_row,
 
   // Merge at the pin stage, for this lane
@@ -45,6 +48,8 @@ module cbr_lane (
   wire         slot_valid;
   wire         slot_write;
   wire [1:0]   slot_entry;
+  wire         slot_offer;
+  reg          fetch_seen;
   wire [7:0]   slot_row;
   wire         encode_valid;
   wire [1:0]   encode_entry;
@@ -72,10 +77,13 @@ module cbr_lane (
     .request_valid (request_valid),
     .request_read  (request_read),
     .request_entry (request_entry),
+    .fetch_here    (fetch_here),
+    .fetch_seen    (fetch_seen),
     .lb_busy       (lb_busy),
     .slot_valid    (slot_valid),
     .slot_write    (slot_write),
     .slot_entry    (slot_entry),
+    .slot_offer    (slot_offer),
     .encode_valid  (encode_valid),
     .encode_entry  (encode_entry)
   );
@@ -123,19 +131,26 @@ module cbr_lane (
   // Sub-bank
   // ==========================================================================
 
-  // Reserved slots go to merges. A fetch whose line is held by an entry reads that
-  // entry's source line, which supplies the bytes the entry does not yet know.
+  // Reserved slots go to merges, and an offered merge read goes only where no fetch
+  // arrives. The offer gives way to any entry of this lane, also an uncorrectable one, so
+  // that the address select stays off the error detection. A fetch whose line is held by
+  // an entry reads that entry's source line, which supplies the bytes the entry does not
+  // yet know.
   wire         sram_ce;
   wire         sram_we;
   wire [7:0]   sram_addr;
+  wire [7:0]   fetch_addr;
+  wire         merge_slot;
   wire [511:0] sram_rdata;
   wire [63:0]  sram_rcheck;
   reg  [511:0] write_data;
   reg  [63:0]  write_check;
 
-  assign sram_ce   = slot_valid | fetch_valid;
-  assign sram_we   = slot_valid & slot_write;
-  assign sram_addr = slot_valid ? slot_row : lookup_hit ? lookup_read_row : fetch_row;
+  assign merge_slot = slot_valid | (slot_offer & ~fetch_here);
+  assign fetch_addr = lookup_hit ? lookup_read_row : fetch_row;
+  assign sram_ce    = slot_valid | slot_offer | fetch_valid;
+  assign sram_we    = slot_valid & slot_write;
+  assign sram_addr  = (slot_valid | ~fetch_here) ? slot_row : fetch_addr;
 
   genvar bank;
   generate
@@ -188,15 +203,17 @@ module cbr_lane (
       read_valid    <= 1'b0;
       raw_valid     <= 1'b0;
       decoded_merge <= 1'b0;
+      fetch_seen    <= 1'b0;
     end else begin
       read_valid    <= sram_ce & ~sram_we;
       raw_valid     <= read_valid;
       decoded_merge <= raw_valid & raw_merge;
+      fetch_seen    <= fetch_claim;
     end
   end
 
   always @(posedge clk) begin
-    read_merge   <= slot_valid;
+    read_merge   <= merge_slot;
     read_root    <= slot_entry;
     raw_merge    <= read_merge;
     raw_root     <= read_root;

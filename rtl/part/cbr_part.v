@@ -62,6 +62,7 @@ module cbr_part #(
   wire             fetch_port;
   wire     [8:0]   fetch_line;
   wire             fetch_read;
+  wire             fetch_present;
   wire             fetch_error;
   wire             fetch_entry_corrected;
   wire             fetch_entry_uncorrectable;
@@ -111,6 +112,7 @@ module cbr_part #(
     .fetch_port                (fetch_port),
     .fetch_line                (fetch_line),
     .fetch_read                (fetch_read),
+    .fetch_present             (fetch_present),
     .fetch_error               (fetch_error),
     .fetch_entry_corrected     (fetch_entry_corrected),
     .fetch_entry_uncorrectable (fetch_entry_uncorrectable),
@@ -187,6 +189,8 @@ module cbr_part #(
         .rst_n                    (rst_n),
         .scan_en                  (scan_en),
         .fetch_valid              (fetch_read & (fetch_lane == lane)),
+        .fetch_here               (fetch_present & (fetch_lane == lane)),
+        .fetch_claim              (fetch_valid & (~fetch_read | (fetch_lane == lane))),
         .fetch_row                (fetch_line[7:0]),
         .merge_valid              (merge_valid & (merge_lane == lane)),
         .merge_row                (merge_line[7:0]),

@@ -37,6 +37,7 @@ module cbr_part_input #(
   output             fetch_port,
   output     [8:0]   fetch_line,
   output             fetch_read,
+  output             fetch_present,
   output             fetch_error,
   output             fetch_entry_corrected,
   output             fetch_entry_uncorrectable,
@@ -197,6 +198,7 @@ module cbr_part_input #(
   assign fetch_line                = fetch_entry_data[8:0];
   assign fetch_error               = fetch_uncorrectable;
   assign fetch_read                = fq_valid_q & fetch_entry_data[9] & ~fetch_uncorrectable;
+  assign fetch_present             = fq_valid_q & fetch_entry_data[9];
   assign fetch_entry_corrected     = fq_valid_q & fetch_corrected;
   assign fetch_entry_uncorrectable = fq_valid_q & fetch_uncorrectable;
 
