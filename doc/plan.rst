@@ -351,6 +351,12 @@ The retire engine also takes any cycle that follows one in which no slot-table
 command for that partition waited, so it drains faster when updates are light.
 Faster new versions lower ``upd_ready`` until the counts catch up.
 
+Updates that are spread evenly still reach one partition in bursts, for
+example one to each of its lanes on consecutive cycles and a third soon after.
+Each such update queues a set and a decrement, so each partition's count queue
+holds eight commands and takes an update while at most six are queued. The
+burst then waits in the queue, and the update port keeps its rate.
+
 7.3 Map banks
 -------------
 

@@ -26,7 +26,7 @@ module cbr_count_queue #(
   output reg       idle,
 
   // Retire fence
-  output [2:0]     occupancy,
+  output [3:0]     occupancy,
   output           sent,
 
   // Channel register
@@ -38,17 +38,18 @@ module cbr_count_queue #(
   localparam OP_INCREMENT = 2'd0;
   localparam OP_SET       = 2'd1;
   localparam OP_DECREMENT = 2'd2;
+  localparam DEPTH        = 8;
 
-  reg [10:0] command [0:3];
-  reg [2:0]  count;
+  reg [10:0] command [0:DEPTH-1];
+  reg [3:0]  count;
   reg [3:0]  waited;
   reg        urgent;
 
   // Queued commands go first. An increment goes only when the queue is empty,
   // so it never passes the set of a line that it counts.
   wire       slot_open      = ~decrement_send;
-  wire       queue_send     = slot_open & (count != 3'd0);
-  wire       increment_send = slot_open & (count == 3'd0) & (|increment_valid);
+  wire       queue_send     = slot_open & (count != 4'd0);
+  wire       increment_send = slot_open & (count == 4'd0) & (|increment_valid);
   wire       from_second    = ~increment_valid[0];
   wire [8:0] increment_pick = from_second ? increment_line[17:9] : increment_line[8:0];
 
@@ -56,30 +57,31 @@ module cbr_count_queue #(
   assign increment_take[1] = increment_send & from_second;
 
   // Shift queue, head at entry 0
-  wire [2:0] base = count - {2'd0, queue_send};
+  wire [3:0] base = count - {3'd0, queue_send};
+
+  integer index;
 
   always @(posedge clk) begin
     if (queue_send) begin
-      command[0] <= command[1];
-      command[1] <= command[2];
-      command[2] <= command[3];
+      for (index = 0; index < DEPTH - 1; index = index + 1)
+        command[index] <= command[index+1];
     end
     if (push_set)
-      command[base[1:0]] <= {OP_SET, set_line};
+      command[base[2:0]] <= {OP_SET, set_line};
     if (push_decrement)
-      command[base[1:0] + {1'b0, push_set}] <= {OP_DECREMENT, decrement_line};
+      command[base[2:0] + {2'b0, push_set}] <= {OP_DECREMENT, decrement_line};
   end
 
   // An increment kept waiting too long holds back new sets and decrements
   always @(posedge clk) begin
     if (!rst_n) begin
-      count  <= 3'd0;
+      count  <= 4'd0;
       waited <= 4'd0;
       urgent <= 1'b0;
       idle   <= 1'b0;
     end else begin
-      idle   <= (count == 3'd0) & ~(|increment_valid);
-      count  <= base + {2'd0, push_set} + {2'd0, push_decrement};
+      idle   <= (count == 4'd0) & ~(|increment_valid);
+      count  <= base + {3'd0, push_set} + {3'd0, push_decrement};
       waited <= (increment_send | ~(|increment_valid)) ? 4'd0 : (waited + {3'd0, waited != 4'd15});
       urgent <= waited >= URGENT_WAIT;
     end
@@ -101,9 +103,9 @@ module cbr_count_queue #(
   end
 
   // Commands arriving on the next edge count as queued
-  wire [2:0] arriving = {2'd0, push_set} + {2'd0, push_decrement};
+  wire [3:0] arriving = {3'd0, push_set} + {3'd0, push_decrement};
 
-  assign room      = ((count + arriving) <= 3'd2) & ~urgent;
+  assign room      = ((count + arriving) <= DEPTH - 2) & ~urgent;
   assign occupancy = count + arriving;
   assign sent      = queue_send;
 
@@ -122,7 +124,7 @@ module cbr_count_queue #(
   end
 
   queue_within_depth: assert property (@(posedge clk) disable iff (!rst_n || !checked)
-    count <= 3'd4 && !(decrement_send && (queue_send || increment_send)))
+    count <= DEPTH && !(decrement_send && (queue_send || increment_send)))
     else $error("count queue holds %0d commands, or shares the channel with a decrement", count);
 `endif
 

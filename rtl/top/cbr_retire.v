@@ -20,7 +20,7 @@ module cbr_retire (
   // Fences
   input  [3:0]      port_waiting,
   input  [1:0]      port_issue,
-  input  [11:0]     queue_occupancy,
+  input  [15:0]     queue_occupancy,
   input  [3:0]      queue_sent,
   input  [7:0]      slot_pending_any,
   input  [55:0]     slot_predecessors,
@@ -40,7 +40,7 @@ module cbr_retire (
   reg [6:0] version;
   reg       fenced;
   reg [1:0] port_left  [0:1];
-  reg [2:0] queue_left [0:3];
+  reg [3:0] queue_left [0:3];
 
   wire [3:0] read_done;
   wire [3:0] read_idle;
@@ -66,8 +66,8 @@ module cbr_retire (
   // the fence closes a cycle after the last fetch and command have left.
   reg  drained;
   wire ports_drained  = (port_left[0] == 2'd0) & (port_left[1] == 2'd0);
-  wire queues_drained = (queue_left[0] == 3'd0) & (queue_left[1] == 3'd0) &
-                        (queue_left[2] == 3'd0) & (queue_left[3] == 3'd0);
+  wire queues_drained = (queue_left[0] == 4'd0) & (queue_left[1] == 4'd0) &
+                        (queue_left[2] == 4'd0) & (queue_left[3] == 4'd0);
   wire finished       = busy & fenced & (&read_done) & (&read_idle);
 
   assign retire_take     = ~busy & retire_valid;
@@ -96,9 +96,9 @@ module cbr_retire (
     end
     for (n = 0; n < 4; n = n + 1) begin
       if (retire_take)
-        queue_left[n] <= queue_occupancy[n*3 +: 3] - {2'd0, queue_sent[n]};
-      else if (queue_sent[n] & (queue_left[n] != 3'd0))
-        queue_left[n] <= queue_left[n] - 3'd1;
+        queue_left[n] <= queue_occupancy[n*4 +: 4] - {3'd0, queue_sent[n]};
+      else if (queue_sent[n] & (queue_left[n] != 4'd0))
+        queue_left[n] <= queue_left[n] - 4'd1;
     end
   end
 

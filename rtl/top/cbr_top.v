@@ -235,7 +235,7 @@ module cbr_top (
   wire [8:0]  set_line;
   wire [3:0]  push_decrement;
   wire [8:0]  decrement_line;
-  wire [11:0] queue_occupancy;
+  wire [15:0] queue_occupancy;
   wire [3:0]  queue_sent;
   wire [7:0]  increment_valid;
   wire [71:0] increment_line;
@@ -517,7 +517,7 @@ module cbr_top (
         .increment_take  (take),
         .decrement_send  (decrement_send[p]),
         .idle            (queue_idle[p]),
-        .occupancy       (queue_occupancy[p*3 +: 3]),
+        .occupancy       (queue_occupancy[p*4 +: 4]),
         .sent            (queue_sent[p]),
         .ri_valid        (ri_valid[p]),
         .ri_op           (ri_op[p*2 +: 2]),
