@@ -124,7 +124,32 @@ Arrival (ps)     Registers
 600 to 625       2,367
 ===============  =========
 
-The 267 early registers are the ``ring_clk`` domain. Hold repair once the tree
-is final, and a tree that keeps the port registers at the mean arrival, are the
-next steps. The routed top is not signed off, and its open items stand in
-signoff/pending.
+The 267 early registers are the ``ring_clk`` domain.
+
+7. Hold repair only on the routes (run T-U)
+===========================================
+
+T-U left out the clock tree stage's hold repair, to see whether buffers of
+several stages added up. It did not help. With no hold repair, the clock tree
+stage ended at -52.0 ps hold at SS and -62.9 ps at FF, and global route then
+found 7,501 ends missing hold and inserted 24,135 buffers (T-S: 11,030 at the
+tree and 636 at global route), to end at -138.4 ps setup and -54.5 ps hold. The
+run was stopped there. At the tree stage of T-U the 3,000 worst hold ends were
+grouped by start and end as below.
+
+=====================================  =====
+Start and end                          Ends
+=====================================  =====
+``upd_data`` to ``u_ingress``          2,461
+``upd_be`` to ``u_ingress``            445
+fetch request ports to fetch ports     27
+register to register, all units        about 70
+=====================================  =====
+
+The hold need is real, and it sits at the input ports. The ingress entry
+registers stand behind their clock gates, whose branches end at 600 to 625 ps,
+and they are the latest registers of the top, while the port delays count from
+the mean arrival of about 567 ps with a least input delay of 0. Balancing the
+gated branches of the port registers against the rest of the tree, or clocking
+those registers without a gate, is the next step. The routed top is not signed
+off, and its open items stand in signoff/pending.
