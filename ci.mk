@@ -4,7 +4,7 @@
 
 CI_OUT      = $(BUILD)/ci
 CI_JOBS    ?= 4
-CI_CHECKS  ?= lock,design,bench,mutants
+CI_CHECKS  ?= lock,design,bench,mutants,coverage
 
 # ----------------------------------------------------------------------------
 # Function at both levels
