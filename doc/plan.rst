@@ -518,24 +518,23 @@ beside the crossbar, because their registers must sit at the pins (section 16).
 At RTL freeze the outlines are fixed as targets. The partition's follows from
 its synthesized netlist at the specified 63% utilization, and the top's from
 the partition and the strips and channels of section 9.2. The derivation is
-given below, with the figures of the floorplan stage of runs R8 and T-S.
+given below, with the figures of the floorplan stage of the frozen RTL.
 
 =================================  ============================================
 Item                               Derivation
 =================================  ============================================
-partition standard cells           6,713 um2 after synthesis
+partition standard cells           6,774 um2 after synthesis
 partition macros                   12,874 um2 (eight 256x128 SRAMs, two 256x64
                                    SRAMs, the count register file)
-partition core at 63%              19,587 / 0.63 = 31,091 um2, 259.1 x 120.1 um
-                                   at the planned aspect, in whole sites and
-                                   rows (31,136 um2)
+partition core at 63%              19,648 / 0.63 = 31,187 um2 at the planned
+                                   aspect, in whole sites and rows 31,258 um2
 partition die                      core and a 1.08 um margin on each side:
-                                   261.306 x 122.310 um, 31,960 um2
-top height                         2 x 122.31 (partitions) + 12 (channel) +
-                                   2 x 50 (strips) = 356.62 um, in whole rows
-                                   356.67 um
-top width                          twice the height, in whole sites: 713.286 um
-top die                            713.286 x 356.670 um, 254,408 um2
+                                   261.738 x 122.580 um, 32,084 um2
+top height                         2 x 122.58 (partitions) + 12 (channel) +
+                                   2 x 50 (strips) = 357.16 um, in whole rows
+                                   357.21 um
+top width                          twice the height, in whole sites: 714.366 um
+top die                            714.366 x 357.210 um, 255,179 um2
 =================================  ============================================
 
 The top's die is smaller than the 724 x 362 um of section 9.2 because the
