@@ -17,6 +17,13 @@ EQ_CLOCKS_cbr_top  := clk ring_clk
 # The scan chains drive these outputs in the layout only, and the RTL ties them low
 EQ_REMOVE_PORTS := scan_out
 
+# Open values of the RTL
+# The top's ingress (seven entries, three-bit pointers) and the partition's lane
+# scheduler (three entries, two-bit pointers) read past the end of their arrays from a
+# power-up at the unused pointer value. The RTL gives x there and the netlist a value of
+# its own, as the reference's findings say, so an x of the RTL takes any value.
+EQ_GOLDEN_X := dont_care
+
 # Slow-corner libraries, as synth.tcl reads them
 EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBS    = $(foreach vt,L R SL,\
@@ -70,7 +77,7 @@ define eq_prepare
 	   echo "verilog_design2_top: '$(1)'"; \
 	   echo "liberty_files: $(call eq_list,$(EQ_LIBS))"; \
 	   echo "mode: replace"; \
-	   echo "golden_x: free"; \
+	   echo "golden_x: $(EQ_GOLDEN_X)"; \
 	   echo "coarse_cells: true"; \
 	   echo "no_guess: true"; \
 	   echo "clock: $(call eq_list,$(EQ_CLOCKS_$(1)))"; \
