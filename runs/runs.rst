@@ -50,4 +50,6 @@ R8        partition  top-routing      final          +9.7      0           3.5  
 T-R       top        top-routing      final          -146.2    -45,720     -11.0   4         784    152,305  127,096
 T-S       top        top-routing      final          -136.5    -20,640     -12.5   11        46     152,353  130,593
 T-U       top        top-routing      global route   -138.4    -132,170    -54.5   6         -      152,346  131,763
+R9        partition  top-routing      final          +13.4     0           6.5     0         0      21,819   62,385
+T-V       top        top-routing      final          -147.0    -53,340     -22.9   7         7      153,118  133,972
 ========  =========  ===============  =============  ========  ==========  ======  ========  =====  =======  =======

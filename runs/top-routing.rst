@@ -5,7 +5,8 @@ Placement repair, pin-edge straps and the routed top
 1. Setup
 ========
 
-These runs start from the RTL of commit 4b4d3ea, which did not change in them.
+Runs P4 to T-U start from the RTL of commit 4b4d3ea, which did not change in
+them. R9 and T-V are the build of the frozen RTL (section 8).
 Each level was built from synthesis in ``build/cbr_part`` and ``build/cbr_top``
 at 4 threads, and the partition views that the top reads were written from the
 partition built in the same run. Figures are the flow's own, at the slow corner
@@ -153,3 +154,18 @@ the mean arrival of about 567 ps with a least input delay of 0. Balancing the
 gated branches of the port registers against the rest of the tree, or clocking
 those registers without a gate, is the next step. The routed top is not signed
 off, and its open items stand in signoff/pending.
+
+8. Frozen RTL (runs R9 and T-V)
+===============================
+
+The lane scheduler and the count queue changed last (commits 80f8828 and
+82a506a), and the RTL was then frozen. R9 and T-V are the CI build of commit
+fdf6f47 from a clean clone, with the flow of T-S. The partition routed at +13.4
+ps setup and +6.5 ps hold (FF) with no router violations, and its whole sign-off
+run passed 25 checks with mutants open (runs/signoff/cbr_part.txt). The top
+placed at -32.5 ps, and after detailed routing stood at -147.0 ps setup,
+-22.9 ps hold (FF), 7 router violations and 7 tracks of global-route overflow.
+Its worst setup paths are the update data from the update issue to the
+partitions across the strips (``u_update_issue.mq_data[352]`` to ``u_part3``)
+and the slot table's versions to the version allocator. Three clock pins reach
+146.2 ps of slew.
