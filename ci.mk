@@ -89,16 +89,20 @@ ci-layout:
 # Sign-off of every level, outside CI
 # ----------------------------------------------------------------------------
 # Both levels are rebuilt to GDS, and the partition is signed off before the top,
-# whose levels check reads the partition's report. A failing verdict of the partition
-# does not stop the top's run.
-SIGNOFF_JOBS ?= 8
+# whose levels check reads the partition's report. Each whole run records its figures
+# in runs/signoff.csv. The project's own checks follow on the routed levels. Global
+# route goes on with overflow as in CI, and a failing verdict of one step does not
+# stop the next.
+SIGNOFF_JOBS ?= 4
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) route
-	signoff run signoff/cbr_part.toml -j $(SIGNOFF_JOBS); part=$$?; \
-	signoff run signoff/cbr_top.toml -j $(SIGNOFF_JOBS); top=$$?; \
-	test $$part -eq 0 -a $$top -eq 0
+	$(MAKE) route OVERFLOW_LIMIT=$(CI_OVERFLOW_LIMIT)
+	signoff run signoff/cbr_part.toml -j $(SIGNOFF_JOBS) --record; part=$$?; \
+	signoff run signoff/cbr_top.toml -j $(SIGNOFF_JOBS) --record; top=$$?; \
+	$(MAKE) -k flat-timing layout-metrics-cbr_part layout-metrics-cbr_top \
+	  scan-shift-cbr_part scan-shift-cbr_top reset-x; own=$$?; \
+	test $$part -eq 0 -a $$top -eq 0 -a $$own -eq 0
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
