@@ -38,7 +38,8 @@
       "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=workload",
-      "+test=churn"
+      "+test=churn",
+      "+test=buffer"
     ],
     "instance": "dut.u_part0"
   },

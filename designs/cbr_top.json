@@ -50,7 +50,8 @@
       "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=workload",
-      "+test=churn"
+      "+test=churn",
+      "+test=buffer"
     ]
   },
   "spec": "doc/interface.rst",

@@ -304,9 +304,16 @@ class cbr_ref;
       if (inject_map) begin
         row.entry_state[line] = in_place ? 2'(UNKNOWN) : 2'(inject_mode);
       end else begin
+        // A word that this update poisons carries check bits 0 and 1 flipped
+        // already, so a single flip leaves a check-bit error and a double
+        // flip a clean word.
         for (int w = 0; w < 8; w++)
           if (inject_words[w])
-            target.word_state[w] = (target.word_state[w] == CLEAN) ? 2'(inject_mode) : 2'(UNKNOWN);
+            case (target.word_state[w])
+              CLEAN:   target.word_state[w] = 2'(inject_mode);
+              DOUBLE:  target.word_state[w] = (inject_mode == SINGLE) ? 2'(SINGLE) : 2'(CLEAN);
+              default: target.word_state[w] = 2'(UNKNOWN);
+            endcase
       end
     end
   endfunction

@@ -112,6 +112,7 @@ module cbr_tb;
   localparam int CASE_HELD_BANKS  = 23;
   localparam int CASE_VERSIONS    = 24;
   localparam int TEST_MODELS      = 25;
+  localparam int TEST_BUFFER      = 26;
 
   localparam int CLEAN_PATH   = 0;
   localparam int NEAR_MERGE   = 1;
@@ -1272,6 +1273,93 @@ module cbr_tb;
     end
   endtask
 
+  // Arms an injection without the read-back, relying on the write reaching
+  // the core within 16 ring cycles
+  task automatic arm_injection_quick(int mode, bit map, bit [7:0] words);
+    ring_write(REG_INJECT, {21'd0, words, map, 2'(mode)});
+    wait_ring_cycles(16);
+    inject_mode = mode;
+    inject_map = map;
+    inject_words = words;
+  endtask
+
+  // Enables that leave every word of a line with a byte not enabled
+  function automatic bit [63:0] no_whole_word();
+    bit [63:0] be = partial_enables();
+    for (int w = 0; w < 8; w++)
+      if (&be[8*w +: 8])
+        be[8*w + random_below(8)] = 1'b0;
+    return be;
+  endfunction
+
+  // Two merges into one line, the second finding its source in the buffer
+  // 1 to 9 cycles after the first, over a line with one poisoned word. Each
+  // line of the lane carries another poisoned word, and neither merge
+  // enables all of it, so the word stays poisoned. The spacings move the
+  // first merge through every entry. Lines of partition 0, both lanes.
+  task automatic case_chain_over_poison();
+    start_case("merge chains over one poisoned word at every spacing");
+    for (int lane = 0; lane < model.lanes; lane++) begin
+      for (int w = 0; w < 8; w++) begin
+        arm_injection_quick(2, 0, 8'(1 << w));
+        push_update(7, 4 * lane + 8 * w, random_line(), '1);
+        wait_updates_taken();
+      end
+      wait_cycles(30);
+      for (int trial = 0; trial < 27; trial++) begin
+        int w = trial % 8;
+        int line = 4 * lane + 8 * w;
+        push_update(7, line, random_line(), no_whole_word());
+        wait_updates_taken();
+        wait_cycles(trial / 3);
+        push_update(7, line, random_line(), no_whole_word());
+        wait_updates_taken();
+        wait_cycles(30);
+        fetch_and_check(7, line);
+        wait_cycles(10);
+      end
+    end
+  endtask
+
+  // A merge that finds its source in the buffer in the cycle when that
+  // source's own read completes. The source's words are all poisoned, and a
+  // single injected flip on each leaves them as check-bit errors, so the
+  // second merge writes them clean. A merge to another line of the lane moves
+  // the first merge through every entry. Lines of partition 0, both lanes.
+  task automatic case_resolve_on_completion();
+    start_case("merge resolved in the cycle its source completes");
+    for (int lane = 0; lane < model.lanes; lane++) begin
+      int line = 48 + 4 * lane;
+      for (int trial = 0; trial < 9; trial++) begin
+        arm_injection_quick(2, 0, 8'hff);
+        push_update(7, line, random_line(), '1);
+        wait_updates_taken();
+        wait_cycles(24);
+        arm_injection_quick(1, 0, 8'hff);
+        push_update(7, line, random_line(), no_whole_word());
+        wait_updates_taken();
+        wait_cycles(1 + trial / 3);
+        push_update(7, line, random_line(), no_whole_word());
+        push_update(7, line + 8, random_line(), partial_enables());
+        wait_updates_taken();
+        wait_cycles(30);
+        fetch_and_check(7, line);
+        wait_cycles(10);
+      end
+    end
+  endtask
+
+  task automatic test_buffer();
+    int draw;
+    case_buffer_lookups();
+    case_write_order();
+    case_chain_over_poison();
+    case_resolve_on_completion();
+    open_draw(draw);
+    fetch_all(draw);
+    close_draw(draw);
+  endtask
+
   int buffer_trials = 16;
 
   task automatic case_buffer_poison();
@@ -1922,6 +2010,115 @@ module cbr_tb;
       wait_bound(draw);
       push_fetch(trial % 2, draw, 5, line);
       close_draw(draw);
+    end
+  endtask
+
+  // Fetches on one port to written lines of one lane, one offered in every
+  // cycle, so that the lane's merges wait for their slots
+  bit  lane_load_on = 0;
+  int  lane_load_port = 0;
+  int  lane_load_draw = 0;
+  int  lane_load_slot = 0;
+  int  lane_load_base = 0;
+  int  lane_load_next = 0;
+
+  initial begin
+    forever begin
+      @(stepped);
+      if (lane_load_on && rst_n)
+        while ((lane_load_port == 0) ? fetch_queue0.size() < 2 : fetch_queue1.size() < 2) begin
+          push_fetch(lane_load_port, lane_load_draw, lane_load_slot, lane_load_base + 8 * (lane_load_next % 8));
+          lane_load_next++;
+        end
+    end
+  end
+
+  // A fetch from the cycle after the bind, of a line whose merge is still in
+  // the write-combining buffer while 0 to 2 merges to other lines of its lane
+  // stand in the younger entries. The other port fetches from the lane in
+  // every cycle until the bind, so the tested merge has not read its source
+  // when the fetch looks. Each group of three trials moves the line through
+  // every entry. The line is clean, then has a
+  // poisoned word 0 that the merges keep. Lines of partition 0, both lanes.
+  task automatic case_buffer_lookups();
+    int draw;
+    int holder;
+    start_case("fetches of a held line behind younger merges in its lane");
+    for (int lane = 0; lane < model.lanes; lane++) begin
+      int base = 4 * lane;
+      int tested [2] = '{base + 32, base + 8};
+      int others [2] = '{base + 40, base + 48};
+      for (int k = 0; k < 8; k++) begin
+        if (base + 8 * k == tested[1])
+          arm_injection_quick(2, 0, 8'h01);
+        push_update(3, base + 8 * k, random_line(), '1);
+        wait_updates_taken();
+      end
+      wait_cycles(30);
+      open_draw(holder);
+      lane_load_draw = holder;
+      lane_load_slot = 3;
+      lane_load_base = base;
+      for (int trial = 0; trial < 18; trial++) begin
+        int line = tested[trial / 9];
+        int younger = (trial % 9) / 3;
+        bit [63:0] be = partial_enables();
+        be[7:0] = 8'(random_below(255));
+        lane_load_port = 1 - trial % 2;
+        lane_load_on = 1;
+        wait_cycles(12);
+        push_update(3, line, random_line(), be);
+        draw = take_draw_id();
+        push_begin(draw);
+        for (int k = 0; k < younger; k++)
+          push_update(3, others[k], random_line(), partial_enables());
+        wait_bound(draw);
+        lane_load_on = 0;
+        push_fetch(trial % 2, draw, 3, line);
+        wait_returns(draw);
+        close_draw(draw);
+        if (younger == 2)
+          push_update(3, others[0], random_line(), partial_enables());
+        wait_cycles(24);
+      end
+      close_draw(holder);
+    end
+  endtask
+
+  // A reading merge to another line of the lane, then a reading merge and a
+  // write-only merge (whole line, or a partial one that finds its source in
+  // the buffer) to the tested line, at every pair of spacings. A lane writes
+  // its merges in arrival order, so the line holds the last update. Lines of
+  // partition 0, both lanes.
+  task automatic case_write_order();
+    int draw;
+    start_case("lane write order behind a delayed read");
+    for (int lane = 0; lane < model.lanes; lane++) begin
+      int line = 40 + 4 * lane;
+      int other = line + 8;
+      push_update(1, line, random_line(), '1);
+      push_update(1, other, random_line(), '1);
+      wait_updates_taken();
+      wait_cycles(30);
+      for (int trial = 0; trial < 36; trial++) begin
+        int first = 1 + trial % 6;
+        int second = 1 + (trial / 6) % 3;
+        push_update(1, other, random_line(), partial_enables());
+        wait_updates_taken();
+        wait_cycles(first - 1);
+        push_update(1, line, random_line(), partial_enables());
+        wait_updates_taken();
+        wait_cycles(second - 1);
+        push_update(1, line, random_line(), (trial < 18) ? '1 : partial_enables());
+        wait_updates_taken();
+        wait_cycles(24);
+        draw = take_draw_id();
+        push_begin(draw);
+        wait_bound(draw);
+        push_fetch(trial % 2, draw, 1, line);
+        close_draw(draw);
+        wait_cycles(10);
+      end
     end
   endtask
 
@@ -2701,6 +2898,28 @@ module cbr_tb;
     wait_ring_cycles(40);
     model.clear_counters();
     check_status("counters cleared");
+
+    // An uncorrectable entry names no line, so its fetch reads none and only
+    // the entry is counted, although the line holds a poisoned word
+    start_case("ecc uncorrectable entry over a poisoned line");
+    for (int lane = 0; lane < model.lanes; lane++) begin
+      int line = 24 + 4 * lane;
+      int holder;
+      arm_injection(2, 0, 8'h10);
+      push_update(7, line, random_line(), '1);
+      wait_disarmed();
+      wait_cycles(SPACING);
+      open_draw(holder);
+      arm_injection(2, 1, 8'h00);
+      be = partial_enables();
+      be[39:32] = 8'h0f;
+      push_update(7, line, random_line(), be);
+      wait_disarmed();
+      wait_cycles(SPACING);
+      fetch_and_check(7, line, 2);
+      close_draw(holder);
+      check_status($sformatf("uncorrectable entry over a poisoned line, lane %0d", lane));
+    end
     push_done(take_draw_id());
     wait_cycles(4);
     check_status("dropped done");
@@ -3264,6 +3483,14 @@ module cbr_tb;
     end
   end
 
+  initial begin
+    forever begin
+      wait (test_request == TEST_BUFFER);
+      test_buffer();
+      test_request = 0;
+    end
+  end
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -3293,6 +3520,7 @@ module cbr_tb;
       case (test_name)
         "workload", "churn", "races": watchdog_cycles = 15000;
         "directed":                   watchdog_cycles = 30000;
+        "buffer":                     watchdog_cycles = 80000;
         "random", "ecc":              watchdog_cycles = 45000;
         "reset_core", "reset_both":   watchdog_cycles = 90000;
         default:                      watchdog_cycles = 150000;
@@ -3327,6 +3555,7 @@ module cbr_tb;
       "churn":       run_test(TEST_CHURN);
       "races":       run_test(TEST_RACES);
       "models":      run_test(TEST_MODELS);
+      "buffer":      run_test(TEST_BUFFER);
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
