@@ -26,10 +26,12 @@ puts "SRAM clock pins off the tree: [llength $sram_pins]"
 # ----------------------------------------------------------------------------
 # The tree aims a quarter under the slew limit at the slow corner. Wires at global
 # route came out about a fifth heavier than the placement estimate that the tree is
-# built on.
+# built on. A level may give the tree builder a skew limit of its own, with room for
+# what legalization and routing add; later stages hold the tree to clock_skew.
 set slew_aim [expr {$settings(clock_slew_aim) * $settings(clock_slew)}]
+set tree_skew [expr {[info exists settings(clock_tree_skew)] ? $settings(clock_tree_skew) : $settings(clock_skew)}]
 clock_tree_synthesis -buf_list $settings(clock_buffers) -root_buf $settings(clock_root) \
-  -max_slew $slew_aim -max_sink_slew $settings(clock_slew) -max_skew $settings(clock_skew) -no_inverters
+  -max_slew $slew_aim -max_sink_slew $settings(clock_slew) -max_skew $tree_skew -no_inverters
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree

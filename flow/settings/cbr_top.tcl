@@ -149,6 +149,12 @@ set settings(clock_root)       BUFx16f_ASAP7_75t_SL
 set settings(clock_slew)       60
 set settings(clock_slew_aim)   0.75
 set settings(clock_skew)       30
+# The tree builder keeps about 61 ps back for what cells, legalization and routing add
+# to the top's tree, so a limit of 30 ps left it no room, and it padded the ungated
+# branches to the latest clock gate (latency 366 to 622 ps). With 70 ps the placed
+# top's registers were clocked 93 ps earlier on average, and at global route setup went
+# from -166.9 to -136.8 ps and hold at FF from -22.8 to +1.1 ps (runs/top-clock.rst).
+set settings(clock_tree_skew)  70
 set settings(clock_wire_layer) M5
 set settings(hold_margin)      5
 
