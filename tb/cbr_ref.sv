@@ -318,6 +318,20 @@ class cbr_ref;
     end
   endfunction
 
+  // Words of a slot's current line upset in storage, with single or double errors
+  function void upset_words(int slot, int line, bit [7:0] words, int state);
+    storage_line target = current[slot].entry[line];
+    for (int w = 0; w < 8; w++)
+      if (words[w])
+        target.word_state[w] = (target.word_state[w] == CLEAN) ? 2'(state) : 2'(UNKNOWN);
+  endfunction
+
+  // Map entry of a slot's current line upset in storage
+  function void upset_entry(int slot, int line, int state);
+    version_row row = current[slot];
+    row.entry_state[line] = (row.entry_state[line] == CLEAN) ? 2'(state) : 2'(UNKNOWN);
+  endfunction
+
   // ==========================================================================
   // Draw begin, bind and done
   // ==========================================================================

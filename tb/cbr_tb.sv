@@ -1358,6 +1358,7 @@ module cbr_tb;
     open_draw(draw);
     fetch_all(draw);
     close_draw(draw);
+    case_fetch_behind_older_merges();
   endtask
 
   int buffer_trials = 16;
@@ -2085,6 +2086,66 @@ module cbr_tb;
     end
   endtask
 
+  // A fetch from the cycle after the bind, of a line whose merge waits behind
+  // one or two older merges in its lane while the other port loads the lane,
+  // so that the fetch finds the merge before its source read. One word of the
+  // source holds two upset bits and is not wholly enabled, so the return must
+  // flag it. Lines of partition 0, both lanes, each word in turn.
+  task automatic case_fetch_behind_older_merges();
+    int draw;
+    int holder;
+    int position [8][2];
+    start_case("fetches of a merge behind older merges over an upset word");
+    fill_line_columns();
+    for (int lane = 0; lane < model.lanes; lane++) begin
+      int base = 4 * lane;
+      for (int k = 0; k < 8; k++)
+        push_update(2, base + 8 * k, random_line(), '1);
+      wait_updates_taken();
+      wait_cycles(30);
+      open_draw(holder);
+      lane_load_draw = holder;
+      lane_load_slot = 2;
+      lane_load_base = base;
+      for (int trial = 0; trial < 16; trial++) begin
+        int        line = base + 32;
+        int        older = 1 + trial / 8;
+        int        word = trial % 8;
+        bit [63:0] be = partial_enables();
+        push_update(0, line, random_line(), '1);
+        for (int k = 0; k < older; k++)
+          push_update(0, base + 8 * (k + 1), random_line(), '1);
+        wait_updates_taken();
+        wait_cycles(SPACING);
+        for (int w = 0; w < 8; w++) begin
+          position[w][0] = (w == word) ? random_below(72) : -1;
+          position[w][1] = (w == word) ? (position[w][0] + random_range(1, 71)) % 72 : -1;
+        end
+        list_line_upsets(model.current_data(0, line), position);
+        model.upset_words(0, line, 8'(1 << word), cbr_ref::DOUBLE);
+        apply_upsets($sformatf("trial %0d", trial));
+
+        be[8*word +: 8] = 8'(random_below(255));
+        lane_load_port = 1 - trial % 2;
+        lane_load_on = 1;
+        wait_cycles(12);
+        for (int k = 0; k < older; k++)
+          push_update(0, base + 8 * (k + 1), random_line(), partial_enables());
+        push_update(0, line, random_line(), be);
+        wait_updates_taken();
+        draw = take_draw_id();
+        push_begin(draw);
+        wait_bound(draw);
+        push_fetch(trial % 2, draw, 0, line);
+        wait_returns(draw);
+        lane_load_on = 0;
+        close_draw(draw);
+        wait_cycles(24);
+      end
+      close_draw(holder);
+    end
+  endtask
+
   // A reading merge to another line of the lane, then a reading merge and a
   // write-only merge (whole line, or a partial one that finds its source in
   // the buffer) to the tested line, at every pair of spacings. A lane writes
@@ -2726,6 +2787,237 @@ module cbr_tb;
     return value;
   endfunction
 
+  // ==========================================================================
+  // Stored-bit upsets
+  // ==========================================================================
+  // The SRAM models upset the stored words that a test lists by content, which
+  // reaches the data bits that INJECT cannot, with no path into the design.
+  // Line words and map words lie in the SRAMs as the interface specification,
+  // section 9, gives them. Only this section names the models' packages.
+  localparam int UPSET_SLOT  = 6;
+  localparam int UPSET_LINES = 32;
+
+  bit [7:0] line_columns [64];
+  int       upsets_expected [2] = '{0, 0};
+
+  // Data bit j below 56 has the j-th value of weight 3, and bit 56+k the k-th of weight 5
+  function automatic void fill_line_columns();
+    int rank [2] = '{0, 0};
+    for (int value = 0; value < 256; value++)
+      case ($countones(8'(value)))
+        3: begin
+          if (rank[0] < 56)
+            line_columns[rank[0]] = 8'(value);
+          rank[0]++;
+        end
+        5: begin
+          if (rank[1] < 8)
+            line_columns[56 + rank[1]] = 8'(value);
+          rank[1]++;
+        end
+        default: ;
+      endcase
+  endfunction
+
+  // Map entry {check, valid, line} of the (16,10) code
+  function automatic bit [15:0] map_entry(bit [9:0] data);
+    bit [5:0] columns [10] = '{6'h07, 6'h38, 6'h0b, 6'h34, 6'h15, 6'h2a, 6'h29, 6'h16, 6'h13, 6'h2c};
+    bit [5:0] check = '0;
+    for (int j = 0; j < 10; j++)
+      if (data[j])
+        check ^= columns[j];
+    return {check, data};
+  endfunction
+
+  function automatic bit [7:0] line_check(bit [63:0] word);
+    bit [7:0] check = '0;
+    for (int j = 0; j < 64; j++)
+      if (word[j])
+        check ^= line_columns[j];
+    return check;
+  endfunction
+
+  // Lists the upsets of one line: position[w][n] is a bit of word w, 0 to 63 for
+  // data and 64 to 71 for check bits, or negative for none
+  function automatic void list_line_upsets(bit [511:0] data, int position [8][2]);
+    bit [63:0]  check_word;
+    bit [63:0]  check_flip = '0;
+    bit [127:0] data_flip [4] = '{default: '0};
+    for (int w = 0; w < 8; w++) begin
+      check_word[8*w +: 8] = line_check(data[64*w +: 64]);
+      for (int n = 0; n < 2; n++)
+        if (position[w][n] >= 64)
+          check_flip[8*w + position[w][n] - 64] = 1'b1;
+        else if (position[w][n] >= 0)
+          data_flip[w / 2][64*(w % 2) + position[w][n]] = 1'b1;
+    end
+    for (int k = 0; k < 4; k++)
+      if (data_flip[k] != '0) begin
+        fakeram_256x128_upset::match.push_back(data[128*k +: 128]);
+        fakeram_256x128_upset::address.push_back(-1);
+        fakeram_256x128_upset::flip.push_back(data_flip[k]);
+        upsets_expected[0]++;
+      end
+    if (check_flip != '0) begin
+      fakeram_256x64_upset::match.push_back(check_word);
+      fakeram_256x64_upset::address.push_back(-1);
+      fakeram_256x64_upset::flip.push_back(check_flip);
+      upsets_expected[1]++;
+    end
+  endfunction
+
+  // A map word that several banks hold alike is listed once and found in each
+  function automatic void list_map_upset(bit [63:0] word, int address, bit [63:0] flip, int banks);
+    fakeram_256x64_upset::match.push_back(word);
+    fakeram_256x64_upset::address.push_back(address);
+    fakeram_256x64_upset::flip.push_back(flip);
+    upsets_expected[1] += banks;
+  endfunction
+
+  // The words at one address of every 256x64 SRAM, map banks and check SRAMs alike
+  task automatic peek_words(int address, output bit [63:0] words [$]);
+    fakeram_256x64_upset::peeked.delete();
+    fakeram_256x64_upset::peek_address = address;
+    fakeram_256x64_upset::peek++;
+    wait_cycles(2);
+    words = fakeram_256x64_upset::peeked;
+  endtask
+
+  // Every listed word must be found as often as expected. A model applies one
+  // upset a cycle, and a lane holds four of the listed lines.
+  task automatic apply_upsets(string where);
+    int wide_hits   = fakeram_256x128_upset::hits;
+    int narrow_hits = fakeram_256x64_upset::hits;
+    fakeram_256x128_upset::request++;
+    fakeram_256x64_upset::request++;
+    wait_cycles(12);
+    wide_hits   = fakeram_256x128_upset::hits - wide_hits;
+    narrow_hits = fakeram_256x64_upset::hits - narrow_hits;
+    if (wide_hits != upsets_expected[0] || narrow_hits != upsets_expected[1])
+      fail($sformatf("%s: upsets found %0d of %0d words in the 256x128 SRAMs and %0d of %0d in the 256x64 SRAMs",
+                     where, wide_hits, upsets_expected[0], narrow_hits, upsets_expected[1]));
+    upsets_expected = '{0, 0};
+    fakeram_256x128_upset::match.delete();
+    fakeram_256x128_upset::address.delete();
+    fakeram_256x128_upset::flip.delete();
+    fakeram_256x64_upset::match.delete();
+    fakeram_256x64_upset::address.delete();
+    fakeram_256x64_upset::flip.delete();
+  endtask
+
+  // Each word of lines 0 to 31, four lines a lane, takes every one of its 72 bit
+  // positions in turn, then two positions at once. Every third round a merge in
+  // place reads the lines before the fetches.
+  task automatic case_stored_upsets();
+    int draw;
+    int position [8][2];
+    start_case("ecc stored upsets of every bit position");
+    fill_line_columns();
+    for (int round = 0; round < 26; round++) begin
+      bit two = round >= 18;
+      for (int line = 0; line < UPSET_LINES; line++)
+        push_update(UPSET_SLOT, line, random_line(), '1);
+      wait_updates_taken();
+      wait_cycles(SPACING);
+
+      for (int line = 0; line < UPSET_LINES; line++) begin
+        for (int w = 0; w < 8; w++) begin
+          position[w][0] = (4 * round + line / 8 + 9 * w) % 72;
+          position[w][1] = two ? (position[w][0] + random_range(1, 71)) % 72 : -1;
+        end
+        list_line_upsets(model.current_data(UPSET_SLOT, line), position);
+        model.upset_words(UPSET_SLOT, line, 8'hff, two ? cbr_ref::DOUBLE : cbr_ref::SINGLE);
+      end
+      apply_upsets($sformatf("round %0d", round));
+
+      if (round % 3 == 2) begin
+        for (int line = 0; line < UPSET_LINES; line++)
+          push_update(UPSET_SLOT, line, random_line(), partial_enables());
+        wait_updates_taken();
+        wait_cycles(SPACING);
+      end
+
+      open_draw(draw);
+      for (int line = 0; line < UPSET_LINES; line++)
+        push_fetch((line % 4) / 2, draw, UPSET_SLOT, line);
+      close_draw(draw);
+    end
+    check_status("stored upsets of every bit position");
+  endtask
+
+  // Map entries of lines 0 to 31, written in a new version each round. Their
+  // rows are the partitions' choice, so the bench takes the map words at the
+  // version's address (interface specification, section 9) from every 256x64
+  // SRAM and keeps those whose four fields are valid entries of one lane. Each
+  // entry takes every one of its 16 bit positions over four rounds, then two
+  // positions at once. Fetches read the entries, and the retire reads them
+  // again once the next round has replaced every line.
+  task automatic case_entry_upsets();
+    int        draw = -1;
+    bit [63:0] words [$];
+    start_case("ecc stored upsets of map entries");
+    for (int round = 0; round <= 6; round++) begin
+      bit        two = round >= 4;
+      int        address;
+      bit [63:0] flip = '0;
+      bit [63:0] found [$];
+      int        banks [$];
+
+      for (int line = 0; line < UPSET_LINES; line++)
+        push_update(UPSET_SLOT, line, random_line(), '1);
+      wait_updates_taken();
+      if (draw >= 0)
+        close_draw(draw);
+      if (round == 6)
+        break;
+      wait_cycles(SPACING);
+      open_draw(draw);
+      address = 2 * model.version_of(draw, UPSET_SLOT);
+      peek_words(address, words);
+
+      // Four valid entries of one lane and four rows. An SRAM filled with ones
+      // holds a valid entry four times over.
+      foreach (words[i]) begin
+        bit entries_valid = 1;
+        for (int j = 0; j < 4; j++) begin
+          entries_valid &= words[i][16*j + 9] && words[i][16*j + 8] == words[i][8]
+                           && map_entry(words[i][16*j +: 10]) == words[i][16*j +: 16];
+          for (int other = 0; other < j; other++)
+            entries_valid &= words[i][16*j +: 8] != words[i][16*other +: 8];
+        end
+        if (entries_valid) begin
+          int k = 0;
+          while (k < found.size() && found[k] != words[i])
+            k++;
+          if (k == found.size()) begin
+            found.push_back(words[i]);
+            banks.push_back(0);
+          end
+          banks[k]++;
+        end
+      end
+      if (banks.sum() != 8)
+        fail($sformatf("map round %0d: %0d map words of 8 found at address %0d", round, banks.sum(), address));
+
+      for (int j = 0; j < 4; j++) begin
+        int first = (4 * round + j) % 16;
+        flip[16*j + first] = 1'b1;
+        if (two)
+          flip[16*j + (first + 1 + random_below(15)) % 16] = 1'b1;
+      end
+      foreach (found[k])
+        list_map_upset(found[k], address, flip, banks[k]);
+      for (int line = 0; line < UPSET_LINES; line++)
+        model.upset_entry(UPSET_SLOT, line, two ? cbr_ref::DOUBLE : cbr_ref::SINGLE);
+      apply_upsets($sformatf("map round %0d", round));
+
+      for (int line = 0; line < UPSET_LINES; line++)
+        push_fetch((line % 4) / 2, draw, UPSET_SLOT, line);
+      wait_returns(draw);
+    end
+    check_status("map entry upsets");
+  endtask
+
   task automatic test_ecc();
     int          draw;
     int          poisoned [8];
@@ -2923,6 +3215,9 @@ module cbr_tb;
     push_done(take_draw_id());
     wait_cycles(4);
     check_status("dropped done");
+
+    case_entry_upsets();
+    case_stored_upsets();
   endtask
 
   // ==========================================================================
@@ -3230,6 +3525,21 @@ module cbr_tb;
     close_all_draws();
   endtask
 
+  // The window's edges cost a few returns, so 1% is allowed below the rates
+  function automatic void check_rates(string order, real fetch_rate, real merge_rate);
+    if (fetch_rate < 1.98)
+      fail($sformatf("fch0 and fch1 together returned %0.4f lines a cycle under even load (%s), expected 2",
+                     fetch_rate, order));
+    if (merge_rate < 0.99)
+      fail($sformatf("update port took %0.4f partial updates a cycle under even load (%s), expected 1",
+                     merge_rate, order));
+
+    // At one new version in 64 cycles the counts keep up, so upd_ready stays high
+    if (window_stalls > 0)
+      fail($sformatf("upd_ready fell in %0d cycles of the steady window with an update offered, at one new version in 64 cycles (%s)",
+                     window_stalls, order));
+  endfunction
+
   task automatic test_workload();
     real fetch_rate;
     real merge_rate;
@@ -3237,17 +3547,7 @@ module cbr_tb;
     run_workload(2600 * run_scale, 64, 0, fetch_rate, merge_rate);
     $display("FIGURE fetch_lines_per_cycle %0.4f", fetch_rate);
     $display("FIGURE merges_per_cycle %0.4f", merge_rate);
-
-    // The window's edges cost a few returns, so 1% is allowed below the rates
-    if (fetch_rate < 1.98)
-      fail($sformatf("fch0 and fch1 together returned %0.4f lines a cycle under even load, expected 2", fetch_rate));
-    if (merge_rate < 0.99)
-      fail($sformatf("update port took %0.4f partial updates a cycle under even load, expected 1", merge_rate));
-
-    // At one new version in 64 cycles the counts keep up, so upd_ready stays high
-    if (window_stalls > 0)
-      fail($sformatf("upd_ready fell in %0d cycles of the steady window with an update offered, at one new version in 64 cycles",
-                     window_stalls));
+    check_rates(shuffled_order ? "lanes shuffled" : "lanes in rotation", fetch_rate, merge_rate);
     check_status("end of workload");
   endtask
 
@@ -3255,6 +3555,7 @@ module cbr_tb;
     real     fetch_rate;
     real     merge_rate;
     longint  stalls_before;
+    bit      order_given = shuffled_order;
     stalls_before = update_stalls;
     run_workload(2000 * run_scale, 8, 1, fetch_rate, merge_rate);
     $display("bench: churn: %0.3f lines and %0.3f merges a cycle, %0d update stall cycles",
@@ -3262,6 +3563,17 @@ module cbr_tb;
     if (update_stalls == stalls_before)
       fail("upd_ready never fell while new versions came faster than one in 64 cycles");
     check_status("end of churn");
+
+    // Back at the specified rate of new versions, the rates hold for any even
+    // order of the lanes. A shuffled order brings two merges to one lane closer
+    // together than the rotation does.
+    fill_slot(0);
+    shuffled_order = 1;
+    run_workload(2600 * run_scale, 64, 0, fetch_rate, merge_rate);
+    shuffled_order = order_given;
+    $display("bench: lanes shuffled: %0.4f lines and %0.4f merges a cycle", fetch_rate, merge_rate);
+    check_rates("lanes shuffled", fetch_rate, merge_rate);
+    check_status("end of the shuffled window");
   endtask
 
   // ==========================================================================
@@ -3521,7 +3833,8 @@ module cbr_tb;
         "workload", "churn", "races": watchdog_cycles = 15000;
         "directed":                   watchdog_cycles = 30000;
         "buffer":                     watchdog_cycles = 80000;
-        "random", "ecc":              watchdog_cycles = 45000;
+        "random":                     watchdog_cycles = 45000;
+        "ecc":                        watchdog_cycles = 55000;
         "reset_core", "reset_both":   watchdog_cycles = 90000;
         default:                      watchdog_cycles = 150000;
       endcase
