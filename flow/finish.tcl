@@ -4,7 +4,8 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage 9_detail_route $settings(corners)
+set routed [expr {[info exists ::env(FLOW_ROUTED)] ? $::env(FLOW_ROUTED) : "9_detail_route"}]
+load_stage $routed $settings(corners)
 
 # Supplies of every cell, fill and taps included
 connect_supplies
@@ -21,5 +22,5 @@ write_verilog $build_dir/10_final.v
 # ----------------------------------------------------------------------------
 extract_wires
 report_stage 10_final [dict merge \
-  [dict create "router violations" [count_markers $build_dir/reports/9_detail_route_drc.rpt]] \
+  [dict create "router violations" [count_markers $build_dir/reports/${routed}_drc.rpt]] \
   [clock_figures $settings(clock_slew)]]

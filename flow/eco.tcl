@@ -1,0 +1,152 @@
+# ============================================================================
+# eco.tcl  Repair on the routed layout, reroute of the changed nets
+# ============================================================================
+
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage 9_detail_route $settings(corners)
+
+set block [ord::get_db_block]
+lassign [split $settings(signal_layers) -] bottom top
+set drc_file $build_dir/reports/9_eco_drc.rpt
+
+# ----------------------------------------------------------------------------
+# Clock pins over the slew limit
+# ----------------------------------------------------------------------------
+# Leaf nets whose driver is already the strongest can still reach a far clock gate
+# with a slow edge, as in the channels between the partitions. The pins over the
+# limit on each such net get a buffer of their own beside them.
+proc repair_far_clock_pins {round} {
+  global settings
+  set far {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "is_clock == 1"] {
+    if {[get_property $pin slew_max] <= $settings(clock_slew)} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend far [[$iterm getNet] getName] $iterm
+  }
+  set count 0
+  dict for {name iterms} $far {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs [ord::dbu_to_microns $x]
+      lappend ys [ord::dbu_to_microns $y]
+    }
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set pins [lmap iterm $iterms { sta::db_to_sta_pin $iterm }]
+    incr count
+    insert_buffer -buffer_cell [lindex $settings(clock_buffers) end-1] -load_pins $pins \
+      -location $location -buffer_name clock_eco_${round}_$count -net_name clock_eco_${round}_$count
+    [[lindex $iterms 0] getNet] setSigType CLOCK
+    puts [format "ECO: %d clock pins of %s over %.0f ps get a buffer at (%.1f, %.1f)" [llength $iterms] $name \
+      $settings(clock_slew) {*}$location]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# One round: repair on extracted wires, legal placement, reroute
+# ----------------------------------------------------------------------------
+# Fill gives its rows back to the repair. Every other cell is noted with its place and
+# master, so that the changed ones can be found afterwards.
+proc eco_round {round} {
+  global block settings bottom top drc_file
+
+  extract_wires
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+
+  # Slew and capacitance first, then hold, then setup. Each change costs a reroute in
+  # a crowded layout, so hold repair pads only the ends that miss, and setup repair
+  # only sizes cells and swaps their threshold: on run T-W the added buffering gained
+  # 4 ps for 4,086 buffers and 22,816 rerouted nets.
+  global_route -start_incremental
+  repair_far_clock_pins $round
+  repair_design
+  repair_timing -hold -hold_margin 0
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+
+  # Only new and resized cells move: the others are locked while the placement is
+  # made legal
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend changed $inst
+    } elseif {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] in {PLACED}} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getLocation] && $inst ni $changed} {
+      lappend changed $inst
+    }
+  }
+  check_placement -verbose
+  puts "ECO round $round: [llength $changed] cells new, resized or moved"
+
+  # The wires of every net on a changed cell are taken out and routed again from the
+  # updated guides
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "ECO round $round: [dict size $nets] nets rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $drc_file -bottom_routing_layer $bottom -top_routing_layer $top \
+    -or_seed $settings(route_seed) -verbose 1
+}
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+# The second round repairs what the reroute of the first left. The router goes on
+# from its own wires while markers are left, since a further call can close knots
+# that one call left.
+foreach round {1 2} {
+  eco_round $round
+}
+set violations [count_markers $drc_file]
+for {set call 1} {$call <= 2 && $violations > 0} {incr call} {
+  puts "ECO: $violations router violations, further call $call"
+  detailed_route -output_drc $drc_file -bottom_routing_layer $bottom -top_routing_layer $top \
+    -or_seed $settings(route_seed) -verbose 1
+  set violations [count_markers $drc_file]
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Decaps placed around routed wires can break their spacing, so only plain fill goes
+# into the gaps that the repair left.
+filler_placement [lsearch -all -inline -not $settings(fill_cells) DECAP*]
+connect_supplies
+check_placement -verbose
+
+save_stage 9_eco
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+extract_wires
+report_stage 9_eco [dict merge [dict create "router violations" $violations] \
+  [clock_figures $settings(clock_slew)]]
