@@ -148,3 +148,37 @@ layout-metrics-case:
 	@echo "layout_metrics failed the SLVT share and the clock slew limit of the bad layout, as it must"
 
 .PHONY: layout-metrics-cbr_part layout-metrics-cbr_top layout-metrics-case
+
+# ----------------------------------------------------------------------------
+# Static drop with the partitions' current spread
+# ----------------------------------------------------------------------------
+# Stands in for the sign-off drop analysis at the top, which loads each partition as
+# one point at its centre (signoff/pending, cbr_top:ir). It takes the instance powers
+# of the top's whole sign-off run and the partition's power and own drop from the
+# partition's run, so both runs come first.
+IR_OUT          ?= $(TIMING_OUT)/ir_spread
+IR_DB           ?= $(TIMING_TOP_BUILD)/10_final.odb
+IR_SIGNOFF_TOP  ?= $(BUILD)/signoff/cbr_top
+IR_SIGNOFF_PART ?= $(BUILD)/signoff/cbr_part
+IR_PENDING      ?= $(TIMING_PENDING)
+
+ir_spread = python3 scripts/ir_spread.py --db $(IR_DB) --instances $(IR_SIGNOFF_TOP)/power/instances.tsv \
+  --part-report $(IR_SIGNOFF_PART)/report.json --sources $(TIMING_TOP_BUILD)/supply_sources.toml \
+  --limits signoff/cbr_top.limits.toml --tool "$(PNR_TOOL) $(PNR_OPTIONS)" $(1)
+
+ir-spread:
+	$(call ir_spread,--out $(IR_OUT) --pending $(IR_PENDING))
+
+# The bad case takes every power four times over, and both nets must fail
+IR_CASE_OUT = $(TIMING_OUT)/ir_spread_case
+
+ir-spread-case:
+	@mkdir -p $(IR_CASE_OUT)
+	{ $(call ir_spread,--out $(IR_CASE_OUT) --scale 4) > $(IR_CASE_OUT)/verdicts.log; } \
+	  && { cat $(IR_CASE_OUT)/verdicts.log; echo "ir_spread passed four times the power"; exit 1; } || true
+	@cat $(IR_CASE_OUT)/verdicts.log
+	@grep -q "^FAIL  ir_spread/VDD .* (at most" $(IR_CASE_OUT)/verdicts.log && grep -q "^FAIL  ir_spread/VSS .* (at most" $(IR_CASE_OUT)/verdicts.log \
+	  || { echo "ir_spread missed the drop of four times the power"; exit 1; }
+	@echo "ir_spread failed four times the power on both nets, as it must"
+
+.PHONY: ir-spread ir-spread-case
