@@ -52,4 +52,7 @@ T-S       top        top-routing      final          -136.5    -20,640     -12.5
 T-U       top        top-routing      global route   -138.4    -132,170    -54.5   6         -      152,346  131,763
 R9        partition  top-routing      final          +13.4     0           6.5     0         0      21,819   62,385
 T-V       top        top-routing      final          -147.0    -53,340     -22.9   7         7      153,118  133,972
+T-W       top        top-clock        final          -203.3    -14,890     4.4     8         13     152,954  129,953
+T-W1      top        top-clock        routed repair  -97.4     -9,489      4.5     8         30     152,988  130,258
+T-W2      top        top-clock        routed repair  -44.5     -9,144      4.5     8         20     152,992  130,286
 ========  =========  ===============  =============  ========  ==========  ======  ========  =====  =======  =======
