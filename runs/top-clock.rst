@@ -119,10 +119,21 @@ So the top misses 2% also with the partitions' current spread. Apart from the
 tracker SRAMs the drop is 8 to 13 mV over most of the die (545 mW on 0.255 mm2,
 2.1 W/mm2). In trials on the solver, M8 and M9 at a fifth of their resistance
 took it to 4 to 9 mV, M5 and M6 at a fifth to 8 to 12 mV, and M7 at a fifth to 9
-to 11 mV. M8 and M9 carry only the supply, so wider straps there are the next
-step, and the tracker SRAMs (35.9 mV, 20.4 mV with M5 and M6 at a fifth) need
-more of the grid at their pins. The planted case (four times the power) fails
-both nets, and at a fifth of the power VDD passes at 1.90%.
+to 11 mV. M8 and M9 carry only the supply, and the tracker SRAMs (35.9 mV, 20.4 mV
+with M5 and M6 at a fifth) need more of the grid at their pins. The planted case
+(four times the power) fails both nets, and at a fifth of the power VDD passes
+at 1.90%.
+
+On T-W2, with the instance powers of its own whole run, the check reads 6.00% on
+VDD and 6.57% on VSS. The kit's LEF allows M8 and M9 straps of 2 um at most. A
+trial on a copy of the T-W2 database took the grid up again (the same
+definitions, with M8 and M9 straps of 2.0 um every 10 um instead of 1.6 um every
+25 um) and compared the supply shapes: M1 to M6 and the vias up to V6 stayed the
+same, the M7 straps changed only at their ends (by up to 1.6 um at the die's
+north and south edges), and M8, M9, V7 and V8 grew. The check then read 4.46% on
+VDD and 4.64% on VSS, with 2 to 9 mV over the die and 25.1 mV at the tracker
+SRAMs. That grid was not taken into the flow: its routing and DRC are unchecked,
+and the tracker SRAMs and the rest of the grid would still miss 2%.
 
 5. Routed top with the new tree (run T-W)
 =========================================
