@@ -23,7 +23,7 @@ $(addprefix scan-shift-,$(LEVELS)): scan-shift-%:
 	@$(call scan_shift,$*,$(SCAN_NETLIST_$*),$(SCAN_OUT)/$*); status=$$?; cat $(SCAN_OUT)/$*.log; exit $$status
 
 # Planted faults in copies of the partition's netlist. Each must fail the structure of
-# its chains and their shift in simulation.
+# its chains and their shift in simulation, while the intact chains shift.
 SCAN_FAULTS              := swap cut
 SCAN_FAULT_CHAINS_swap   := 2 5
 SCAN_FAULT_CHAINS_cut    := 4
@@ -35,9 +35,13 @@ $(addprefix scan-shift-case-,$(SCAN_FAULTS)): scan-shift-case-%:
 	  && { echo "scan_shift passed the $* fault"; exit 1; } || true
 	@grep -h "^FAIL" $(SCAN_OUT)/cases/$*.log
 	@for chain in $(SCAN_FAULT_CHAINS_$*); do \
-	  for check in chain shift; do \
-	    grep -q "^FAIL  $$check $$chain " $(SCAN_OUT)/cases/$*.log || { echo "scan_shift missed the $* fault in $$check $$chain"; exit 1; }; \
-	  done; \
+	  grep -q "^FAIL  chain $$chain " $(SCAN_OUT)/cases/$*.log || { echo "scan_shift missed the $* fault in chain $$chain"; exit 1; }; \
+	  grep "^FAIL  shift $$chain " $(SCAN_OUT)/cases/$*.log | grep -qv "not simulated" \
+	    || { echo "scan_shift did not find the $* fault in the shift of chain $$chain"; exit 1; }; \
+	done
+	@for chain in $$(seq 0 $$(($(SCAN_CHAINS_cbr_part) - 1))); do \
+	  case " $(SCAN_FAULT_CHAINS_$*) " in *" $$chain "*) continue;; esac; \
+	  grep -q "^PASS  shift $$chain " $(SCAN_OUT)/cases/$*.log || { echo "scan_shift did not shift the intact chain $$chain"; exit 1; }; \
 	done
 	@echo "scan_shift failed the $* fault in chains $(SCAN_FAULT_CHAINS_$*), as it must"
 

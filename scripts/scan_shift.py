@@ -569,7 +569,9 @@ def main():
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
     bench = [os.path.join(ROOT, "sim/scan/scan_shift_tb.v"), os.path.join(ROOT, "sim/scan/scan_flop.v")]
-    models = macros + [os.path.join(kit, name) for name in KIT_MODELS]
+    # The SRAM models give only port directions here: no SRAM lies in a shift cone, and
+    # their fault-injection packages are beyond the simulator's Verilog.
+    models = [os.path.join(kit, name) for name in KIT_MODELS]
     code = len(chain_code(0))
     blocks = []
     for path in netlists[1:]:
