@@ -95,6 +95,19 @@ set halo $settings(macro_halo)
 tapcell -distance $settings(tap_distance) -tapcell_master $settings(tap_cell) \
   -endcap_master $settings(tap_cell) -halo_width_x $halo -halo_width_y $halo
 
+# Soft placement blockages that the level asks for, set after the taps so that the
+# rows stay whole. Global placement keeps cells out of them; legalization and repair
+# may still use them.
+if {[info commands level_blockages] ne ""} {
+  foreach box [level_blockages] {
+    lassign $box x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+    $blockage setSoft
+    puts [format "Soft placement blockage (%.1f %.1f) (%.1f %.1f)" $x0 $y0 $x1 $y1]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

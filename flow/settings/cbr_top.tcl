@@ -86,6 +86,38 @@ proc level_regions {core} {
                    $settings(fetch_units)]
 }
 
+# Outer corners of the strips
+# Where a strip meets the east column, its east-west wires turn north or south around
+# the partition's corner, beside the escapes of the partition's last pins. The router
+# left its markers there (runs T-V and T-W2) and global routing its overflow. A soft
+# blockage beside each outer corner keeps the placer's cells, and so their pins, out
+# of that turn: at global route the overflow went from 8 to 1 (runs/top-corners.rst).
+set settings(corner_blockage) {8.0 8.0}
+
+proc level_blockages {} {
+  global settings
+  lassign $settings(corner_blockage) width height
+  set block [ord::get_db_block]
+  set die_middle [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "cbr_part"} continue
+    set box [$inst getBBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set x [expr {$x0 + $x1 > 2 * $die_middle ? $x1 : $x0}]
+    if {[$inst getOrient] eq "MX"} {
+      set y1 [ord::dbu_to_microns [$box yMin]]
+      set y0 [expr {$y1 - $height}]
+    } else {
+      set y0 [ord::dbu_to_microns [$box yMax]]
+      set y1 [expr {$y0 + $height}]
+    }
+    lappend boxes [list [expr {$x - $width}] $y0 [expr {$x + $width}] $y1]
+  }
+  return $boxes
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -235,6 +267,11 @@ proc compare_names {a b} {
 # whole die that land on the partitions' M6 straps, and an M8 and M9 mesh fed at the
 # bumps. Via pitches between M6 and M7 and between M8 and M9 keep the deck's cut
 # spacing, which the default arrays break.
+# The tracker SRAMs draw about 4.8 mW each in 88 um2, and over the core straps alone
+# they dropped 36 to 40 mV. Each gets M5 and M6 straps of its own at 1.08 um, which
+# the map SRAMs, with room for the east column's wires over them, do without. The M8
+# and M9 straps of 2.0 um every 10 um in place of 1.6 um every 25 um took the spread
+# drop of the T-W2 layout from 6.00% to 2.44% with the tracker grid (runs/top-grid.rst).
 # M6 strap offset
 # The partitions' pins stand on M5 at their pin edges, and the top's wires drop from
 # them to M4 on the first tracks outside. An M6 strap pair within 0.2 um of the north
@@ -291,8 +328,8 @@ proc define_grid {} {
   add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset [strap_offset 0.288 0.096 5.4]
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 1.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 2.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.6   -pitch 10.0 -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.6   -pitch 10.0 -offset 2.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
@@ -301,8 +338,16 @@ proc define_grid {} {
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
   define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY MX R180} \
-    -cells {fakeram_256x64 fakeram7_64x28} -halo {2.0 2.0 2.0 2.0}
+    -cells {fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
   add_pdn_connect -grid sram -layers {M4 M5}
+
+  define_pdn_grid -name tracker -voltage_domains CORE -macro -orient {R0 MY MX R180} \
+    -cells {fakeram7_64x28} -halo {2.0 2.0 2.0 2.0}
+  add_pdn_stripe -grid tracker -layer M5 -width 0.216 -spacing 0.216 -pitch 1.08 -offset 0.3
+  add_pdn_stripe -grid tracker -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.3
+  add_pdn_connect -grid tracker -layers {M4 M5}
+  add_pdn_connect -grid tracker -layers {M5 M6}
+  add_pdn_connect -grid tracker -layers {M6 M7} -cut_pitch {0.34 0.08}
 
   define_pdn_grid -name partition -voltage_domains CORE -macro -orient {R0 MX} \
     -cells {cbr_part} -halo {0 0 0 0}
@@ -312,10 +357,10 @@ proc define_grid {} {
 # ----------------------------------------------------------------------------
 # Bumps
 # ----------------------------------------------------------------------------
-# Supply bumps stand on the M9 straps, each rail's on every other strap of its own
-# (50 um apart) and every 50 um along it, VSS rows half a pitch from VDD rows. A bump
-# feeds its strap over the 16 um of its pad, so each counts as three feed points along
-# the strap; M9 is thin enough that one point a bump overstates the drop.
+# Supply bumps stand on the M9 straps, each rail's on the first strap of its own at
+# least 50 um east of the last and every 50 um along it, VSS half a pitch from VDD. A
+# bump feeds its strap over the 16 um of its pad, so each counts as three feed points
+# along the strap; M9 is thin enough that one point a bump overstates the drop.
 set settings(bump_layer)  M9
 set settings(bump_pitch)  50.0
 set settings(bump_points) {-6.0 0.0 6.0}
@@ -337,9 +382,16 @@ proc supply_sources {} {
       }
     }
     set straps [lsort -real -unique $straps]
+    set columns {}
+    set next [expr {[lindex $straps 0] + $offset * $pitch / 2}]
+    foreach x $straps {
+      if {$x >= $next - 1e-6} {
+        lappend columns $x
+        set next [expr {$x + $pitch}]
+      }
+    }
     set points {}
-    for {set index $offset} {$index < [llength $straps]} {incr index 2} {
-      set x [lindex $straps $index]
+    foreach x $columns {
       for {set y [expr {$y0 + $pitch / 2 * (1 + $offset)}]} {$y < $y1 - 8.0} {set y [expr {$y + $pitch}]} {
         foreach step $settings(bump_points) {
           lappend points [list $settings(bump_layer) $x [expr {$y + $step}]]
