@@ -45,6 +45,52 @@ proc repair_far_clock_pins {round} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold buffers on failing setup paths
+# ----------------------------------------------------------------------------
+# Hold buffers put in at an earlier stage can outlive their need once the tree and
+# the wires are final: on T-W2 the worst end, a fetch request input, passed eight of
+# them with 40 ps of hold slack left. A hold buffer on a failing setup path goes where
+# the hold slack through it stays above the margin with twice its delay taken off,
+# which allows for the wire of the joined net. The cells on both of its nets are
+# returned, so that their nets are routed again.
+proc remove_spare_hold_buffers {margin} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 3000 -slack_max 0 -sort_by_slack] {
+    foreach point [get_property $path points] {
+      if {[regexp {^(hold\d+)/Y$} [get_full_name [get_property $point pin]] -> name]} {
+        dict set candidates $name 1
+      }
+    }
+  }
+  set neighbours {}
+  set removed 0
+  foreach name [dict keys $candidates] {
+    set output [get_pins $name/Y]
+    set input  [get_pins $name/A]
+    if {[get_property $output slack_max] >= 0} continue
+    set delay [expr {[get_property $output arrival_min] - [get_property $input arrival_min]}]
+    if {[get_property $output slack_min] - 2 * $delay < $margin} continue
+    set cells {}
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      foreach other [$net getITerms] {
+        if {[[$other getInst] getName] ne $name} { lappend cells [[$other getInst] getName] }
+      }
+    }
+    if {[catch {remove_buffers $name} message]} {
+      puts "ECO: hold buffer $name kept: $message"
+      continue
+    }
+    lappend neighbours {*}$cells
+    incr removed
+  }
+  puts "ECO: $removed of [dict size $candidates] hold buffers on failing setup paths removed"
+  return [lsort -unique $neighbours]
+}
+
+# ----------------------------------------------------------------------------
 # One round: repair on extracted wires, legal placement, reroute
 # ----------------------------------------------------------------------------
 # Fill gives its rows back to the repair. Every other cell is noted with its place and
@@ -62,14 +108,15 @@ proc eco_round {round} {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
 
-  # Slew and capacitance first, then hold, then setup. Each change costs a reroute in
-  # a crowded layout, so hold repair pads only the ends that miss, and setup repair
-  # only sizes cells and swaps their threshold: on run T-W the added buffering gained
-  # 4 ps for 4,086 buffers and 22,816 rerouted nets.
+  # Slew and capacitance first, then hold, then spare hold buffers, then setup. Each
+  # change costs a reroute in a crowded layout, so hold repair pads only the ends that
+  # miss, and setup repair only sizes cells and swaps their threshold: on run T-W the
+  # added buffering gained 4 ps for 4,086 buffers and 22,816 rerouted nets.
   global_route -start_incremental
   repair_far_clock_pins $round
   repair_design
   repair_timing -hold -hold_margin 0
+  set neighbours [remove_spare_hold_buffers $settings(hold_margin)]
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 
   # Only new and resized cells move: the others are locked while the placement is
@@ -94,6 +141,10 @@ proc eco_round {round} {
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getLocation] && $inst ni $changed} {
       lappend changed $inst
     }
+  }
+  foreach name $neighbours {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && $inst ni $changed} { lappend changed $inst }
   }
   check_placement -verbose
   puts "ECO round $round: [llength $changed] cells new, resized or moved"
