@@ -168,43 +168,17 @@ proc eco_round {round} {
 }
 
 # ----------------------------------------------------------------------------
-# Nets of the router's markers
-# ----------------------------------------------------------------------------
-proc marker_nets {file} {
-  set in [open $file]
-  set text [read $in]
-  close $in
-  set nets {}
-  foreach {line sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
-    foreach word $sources {
-      if {[regexp {^net:(.*)$} $word -> name]} { dict set nets $name 1 }
-    }
-  }
-  return [dict keys $nets]
-}
-
-# ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
-# The second round repairs what the reroute of the first left. While markers are
-# left, the nets of each marker are taken out and routed again from new guides. A
-# further call from the router's own wires closes few of the knots in the strips: on
-# run T-X it took 130 markers to 74, and the reroute of their 145 nets to none.
+# The second round repairs what the reroute of the first left. The router goes on
+# from its own wires while markers are left, since a further call can close knots
+# that one call left.
 foreach round {1 2} {
   eco_round $round
 }
 set violations [count_markers $drc_file]
-for {set call 1} {$call <= 4 && $violations > 0} {incr call} {
-  global_route -start_incremental
-  set count 0
-  foreach name [marker_nets $drc_file] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr count
-  }
-  puts "ECO: $violations router violations, $count of their nets routed again (call $call)"
-  global_route -end_incremental
+for {set call 1} {$call <= 2 && $violations > 0} {incr call} {
+  puts "ECO: $violations router violations, further call $call"
   detailed_route -output_drc $drc_file -bottom_routing_layer $bottom -top_routing_layer $top \
     -or_seed $settings(route_seed) -verbose 1
   set violations [count_markers $drc_file]
