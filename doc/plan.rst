@@ -559,7 +559,9 @@ top         M1 to M7, routed from M2, only    M1 and M2 rails, M5 and M6
                                               mesh
 ==========  ================================  =================================
 
-The SRAMs' supply pins on M4 connect to the M5 straps above them.
+The SRAMs' supply pins on M4 connect to the M5 straps above them. The top's two
+tracker SRAMs, the densest loads of the die, get M5 and M6 straps of their own
+at a 1.08 um pitch, joined to the M7 straps.
 
 11. Power grid and IR drop
 ==========================

@@ -55,4 +55,8 @@ T-V       top        top-routing      final          -147.0    -53,340     -22.9
 T-W       top        top-clock        final          -203.3    -14,890     4.4     8         13     152,954  129,953
 T-W1      top        top-clock        routed repair  -97.4     -9,489      4.5     8         30     152,988  130,258
 T-W2      top        top-clock        routed repair  -44.5     -9,144      4.5     8         20     152,992  130,286
+T-X       top        top-corners      detail route   -119.8    -31,155     3.0     5         0      152,980  131,256
+T-X1      top        top-corners      routed repair  -40.3     -2,462      0.2     5         130    153,035  131,968
+T-X2      top        top-corners      routed repair  -81.8     -9,167      -0.7    5         3,081  153,035  131,968
+T-X3      top        top-corners      final          -43.1     -8,186      0.2     5         0      153,035  131,968
 ========  =========  ===============  =============  ========  ==========  ======  ========  =====  =======  =======
