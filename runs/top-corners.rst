@@ -127,3 +127,17 @@ across the east column. Flat timing across both levels reads -43.7 ps at 651
 ends (T-W2: -37.1 ps at 568), with hold met at both corners (+0.2 ps at FF).
 The netlist is proved equivalent to the RTL, and the scan shift simulation
 passes all 40 chains.
+
+The sign-off command's checks, run on T-X3 by group (runs/signoff/cbr_top_tx3.txt),
+found no marker, open or short in its routing check (1,984 s, where the T-W2
+whole run's routing check was still running after 3 hours) and no short in its
+layout-versus-layout trace, and DRC passed. Two faults are new: 5 pins over the
+slew limit, at a buffer that the repair's design-rule step added and whose input
+net its reroutes left long, and the fetch request valid inputs of both ports,
+which reach an AND gate with no port buffer. The placed design had that buffer;
+the clock tree stage's repair put a hold buffer in its place, and the global
+route stage's setup repair removed that one. Sign-off also finds hold 2.2 ps
+short at FF on one scan shift path into the crossbar, where the flow's own
+timing read +0.2 ps: the routed repair pads hold with no margin. These are the
+next changes: port buffers kept out of buffer removal, a slew repair after the
+reroutes, and a hold margin in the routed repair.
