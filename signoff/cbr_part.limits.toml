@@ -24,3 +24,9 @@ uncertainty_ns = [0.008, 0.022]
 
 [power]
 macro_mw = { fakeram_256x128 = 4.0, fakeram_256x64 = 2.0, fakeregfile_64x64 = 1.0 }
+
+# Outline at RTL freeze: 261.738 x 122.580 um, 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 32020
+max = 32150

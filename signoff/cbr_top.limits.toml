@@ -84,5 +84,10 @@ min = 2.0
 figure = "bench_merges_per_cycle"
 min = 1.0
 
+# Outline at RTL freeze: 714.366 x 357.210 um, from the partitions at 63%
+[[goal]]
+figure = "die_area_um2"
+max = 255700
+
 [power]
 macro_mw = { fakeram_256x64 = 2.0, fakeram7_64x28 = 1.0 }
