@@ -155,30 +155,43 @@ layout-metrics-case:
 # Stands in for the sign-off drop analysis at the top, which loads each partition as
 # one point at its centre (signoff/pending, cbr_top:ir). It takes the instance powers
 # of the top's whole sign-off run and the partition's power and own drop from the
-# partition's run, so both runs come first.
+# partition's run, so both runs come first. The top's own drop is held to the top's
+# limit, and the sum with the partition's own drop to both limits added.
 IR_OUT          ?= $(TIMING_OUT)/ir_spread
 IR_DB           ?= $(TIMING_TOP_BUILD)/10_final.odb
 IR_SIGNOFF_TOP  ?= $(BUILD)/signoff/cbr_top
 IR_SIGNOFF_PART ?= $(BUILD)/signoff/cbr_part
+IR_PART_REPORT  ?= $(IR_SIGNOFF_PART)/report.json
 IR_PENDING      ?= $(TIMING_PENDING)
 
 ir_spread = python3 scripts/ir_spread.py --db $(IR_DB) --instances $(IR_SIGNOFF_TOP)/power/instances.tsv \
-  --part-report $(IR_SIGNOFF_PART)/report.json --sources $(TIMING_TOP_BUILD)/supply_sources.toml \
-  --limits signoff/cbr_top.limits.toml --tool "$(PNR_TOOL) $(PNR_OPTIONS)" $(1)
+  --sources $(TIMING_TOP_BUILD)/supply_sources.toml --limits signoff/cbr_top.limits.toml \
+  --part-limits signoff/cbr_part.limits.toml --tool "$(PNR_TOOL) $(PNR_OPTIONS)" $(1)
 
 ir-spread:
-	$(call ir_spread,--out $(IR_OUT) --pending $(IR_PENDING))
+	$(call ir_spread,--part-report $(IR_PART_REPORT) --out $(IR_OUT) --pending $(IR_PENDING))
 
-# The bad case takes every power four times over, and both nets must fail
+# Each bar must fail alone on both nets. With the partition's own drop doubled, the
+# sum goes over the whole budget while the top stays within its limit. With every
+# power half as large again and the partition's own drop at a fifth, the top goes
+# over its limit while the sum stays within the budget.
 IR_CASE_OUT = $(TIMING_OUT)/ir_spread_case
+IR_CASE_SUM = top .* met), both levels .* missed)
+IR_CASE_TOP = top .* missed), both levels .* met)
+
+# One case: name, partition drop factor, power factor, bar that must fail
+ir_spread_case = python3 tests/cases/scale_part_drop.py $(IR_PART_REPORT) $(2) $(IR_CASE_OUT)/$(1)/report.json \
+  && { $(call ir_spread,--part-report $(IR_CASE_OUT)/$(1)/report.json --out $(IR_CASE_OUT)/$(1) --scale $(3)) \
+  > $(IR_CASE_OUT)/$(1)/verdicts.log; } \
+  && { cat $(IR_CASE_OUT)/$(1)/verdicts.log; echo "ir_spread passed the $(1) case"; exit 1; } || true; \
+  cat $(IR_CASE_OUT)/$(1)/verdicts.log; \
+  for net in VDD VSS; do grep -q "^FAIL  ir_spread/$$net  $(4)" $(IR_CASE_OUT)/$(1)/verdicts.log \
+  || { echo "ir_spread missed the $(1) case on $$net"; exit 1; }; done
 
 ir-spread-case:
 	@mkdir -p $(IR_CASE_OUT)
-	{ $(call ir_spread,--out $(IR_CASE_OUT) --scale 4) > $(IR_CASE_OUT)/verdicts.log; } \
-	  && { cat $(IR_CASE_OUT)/verdicts.log; echo "ir_spread passed four times the power"; exit 1; } || true
-	@cat $(IR_CASE_OUT)/verdicts.log
-	@grep -q "^FAIL  ir_spread/VDD .* (at most" $(IR_CASE_OUT)/verdicts.log && grep -q "^FAIL  ir_spread/VSS .* (at most" $(IR_CASE_OUT)/verdicts.log \
-	  || { echo "ir_spread missed the drop of four times the power"; exit 1; }
-	@echo "ir_spread failed four times the power on both nets, as it must"
+	@$(call ir_spread_case,sum,2.0,1.0,$(IR_CASE_SUM))
+	@$(call ir_spread_case,top,0.2,1.5,$(IR_CASE_TOP))
+	@echo "ir_spread failed the sum bar and the top's bar alone on both nets, as it must"
 
 .PHONY: ir-spread ir-spread-case

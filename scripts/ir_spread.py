@@ -1,26 +1,17 @@
 #!/usr/bin/env python3
-"""Static drop of the top with each partition's current spread over its supply pins.
+# ============================================================================
+# ir_spread.py  Top's static drop with partitions fed over their pins
+# ============================================================================
+"""Usage: ir_spread.py --db DB --instances TSV --part-report JSON --sources TOML
+                    --limits TOML --part-limits TOML --out DIR --tool CMD
+                    [--pending FILE] [--scale X]
 
-The sign-off command's drop analysis loads a hardened block as one point at its
-centre, so that the whole current of a partition (about 140 mA) enters the top's
-grid through the few vias beside that point. This check stands in for it at the top
-(signoff/pending, cbr_top:ir). It solves the same grid with the place-and-route
-tool's solver, which spreads a block's current over every via that joins the block's
-supply pins, and adds the partition's own drop from the partition's sign-off run:
-
-  * instance powers: the sign-off run's power/instances.tsv of the top, at the
-    workload's activity, plus the [power] macro_mw of the limits for each SRAM;
-  * each partition: the power of the partition's own sign-off run (report.json);
-  * feed points: the bumps that the power grid stage wrote (supply_sources.toml);
-  * layer resistances: the kit's technology LEF; M8 and M9, which it leaves at 0,
-    take M7's value.
-
-Each supply net passes if the top's drop plus the partition's own drop is within the
-limit (ir_drop_pct of the limits). A net that the solver does not report fails, and
-so does a missing input. A miss listed under its key in signoff/pending is OPEN.
-
-Usage: ir_spread.py --db DB --instances TSV --part-report JSON --sources TOML
-                    --limits TOML --out DIR --tool CMD [--pending FILE] [--scale X]
+The sign-off drop analysis loads a hardened partition at one point at its centre,
+so its whole current enters the top's grid through the few vias there. This check
+solves the top's grid with every partition's current spread over the vias of its
+supply pins instead, at the powers of the top's sign-off run, and holds each net
+to two bars: the top's own drop to the top's limit, and the top's drop plus the
+partition's own drop (from the partition's sign-off report) to the whole budget.
 """
 
 import argparse
@@ -32,6 +23,9 @@ import sys
 import tomllib
 
 NETS = (("VDD", "POWER"), ("VSS", "GROUND"))
+
+# Typical corner's supply, at which the power is taken
+SUPPLY = 0.7
 
 
 def pending_keys(path):
@@ -54,37 +48,51 @@ def verdict(key, ok, text, pending):
     return ok
 
 
+def drop_limit(path):
+    limit = tomllib.load(open(path, "rb")).get("limits", {}).get("ir_drop_pct")
+    if limit is None:
+        print(f"FAIL  ir_spread/limit  no ir_drop_pct in {path}")
+    return limit
+
+
+def bar(value, limit):
+    return f"{value:.3f}% (at most {limit:.1f}%, {'met' if value <= limit else 'missed'})"
+
+
 def main():
     parser = argparse.ArgumentParser()
-    for name in ("db", "instances", "part-report", "sources", "limits", "out", "tool"):
+    for name in ("db", "instances", "part-report", "sources", "limits", "part-limits", "out", "tool"):
         parser.add_argument("--" + name, required=True)
     parser.add_argument("--pending", default="")
     parser.add_argument("--scale", type=float, default=1.0,
-                        help="multiplies every power (for the planted case)")
+                        help="multiplies every power (for the planted cases)")
     args = parser.parse_args()
     pending = pending_keys(args.pending)
 
-    missing = [path for path in (args.db, args.instances, args.part_report, args.sources, args.limits)
-               if not os.path.exists(path)]
+    inputs = (args.db, args.instances, args.part_report, args.sources, args.limits, args.part_limits)
+    missing = [path for path in inputs if not os.path.exists(path)]
     if missing:
         print(f"FAIL  ir_spread/files  missing {', '.join(missing)}")
         return 1
 
-    limits = tomllib.load(open(args.limits, "rb"))
-    limit = limits.get("limits", {}).get("ir_drop_pct")
-    if limit is None:
-        print(f"FAIL  ir_spread/limit  no ir_drop_pct in {args.limits}")
+    # Bars
+    # The levels' drops add along the path from a bump to a partition's cell, so the
+    # whole budget is the sum of the two levels' limits.
+    top_limit = drop_limit(args.limits)
+    part_limit = drop_limit(args.part_limits)
+    if top_limit is None or part_limit is None:
         return 1
-    macro_mw = limits.get("power", {}).get("macro_mw", {})
-    sources = tomllib.load(open(args.sources, "rb")).get("power", {}).get("sources", {})
-    part = json.load(open(args.part_report))
-    part_mw = part.get("figures", {}).get("power_mw")
-    part_drop = part.get("figures", {}).get("ir_drop_pct")
+    budget = top_limit + part_limit
+
+    # Partition's power and own drop
+    part = json.load(open(args.part_report)).get("figures", {})
+    part_mw = part.get("power_mw")
+    part_drop = part.get("ir_drop_pct")
     if part_mw is None or part_drop is None:
         print(f"FAIL  ir_spread/partition  no power_mw or ir_drop_pct in {args.part_report}")
         return 1
 
-    # Instance powers in watts; the partitions and the SRAMs by cell name
+    # Instance powers in watts, the partitions and SRAMs by cell name
     os.makedirs(args.out, exist_ok=True)
     powers = {}
     cells = {}
@@ -108,6 +116,7 @@ def main():
         return 1
     for name in parts:
         powers[name] = part_mw / 1000.0
+    macro_mw = tomllib.load(open(args.limits, "rb")).get("power", {}).get("macro_mw", {})
     for name, cell in cells.items():
         if cell in macro_mw:
             powers[name] += macro_mw[cell] / 1000.0
@@ -117,9 +126,8 @@ def main():
             if watts > 0:
                 out.write(f"{name}\t{watts * args.scale:.6e}\n")
 
-    # Feed points: one line each, x, y, size in um and volts
-    # The typical corner's supply, at which the power is taken
-    supply = 0.7
+    # Feed points, one line each: x, y, size in um and volts
+    sources = tomllib.load(open(args.sources, "rb")).get("power", {}).get("sources", {})
     for net, kind in NETS:
         points = sources.get(net)
         if not points:
@@ -127,14 +135,16 @@ def main():
             return 1
         with open(os.path.join(args.out, f"{net}.vsrc"), "w") as out:
             for layer, x, y in points:
-                out.write(f"{x}, {y}, 1, {supply if kind == 'POWER' else 0.0}\n")
+                out.write(f"{x}, {y}, 1, {SUPPLY if kind == 'POWER' else 0.0}\n")
 
+    # Solver runs and verdicts
     ok = True
     print(f"NOTE  ir_spread  total power {total * 1000:.1f} mW, {len(parts)} partitions at "
-          f"{part_mw * args.scale:.1f} mW each, partition's own drop {part_drop:.3f}%")
+          f"{part_mw * args.scale:.1f} mW each, partition's own drop {part_drop:.3f}%, "
+          f"top's limit {top_limit:.1f}%, whole budget {budget:.1f}%")
     for net, kind in NETS:
         log = os.path.join(args.out, f"{net}.log")
-        env = dict(os.environ, IR_DB=args.db, IR_NET=net, IR_SUPPLY=str(supply),
+        env = dict(os.environ, IR_DB=args.db, IR_NET=net, IR_SUPPLY=str(SUPPLY),
                    IR_POWERS=os.path.join(args.out, "powers.txt"),
                    IR_VSRC=os.path.join(args.out, f"{net}.vsrc"),
                    IR_VOLTAGES=os.path.join(args.out, f"{net}.voltage.csv"))
@@ -148,13 +158,13 @@ def main():
             ok = False
             continue
         drop_mv = float(found.group(1)) * 1000
-        top_pct = 100.0 * drop_mv / (supply * 1000)
-        total_pct = top_pct + part_drop
+        top_pct = 100.0 * drop_mv / (SUPPLY * 1000)
+        sum_pct = top_pct + part_drop
         place = re.search(r"IR_SPREAD WORST (\S+) ([0-9.]+) ([0-9.]+)", text)
         where = f" at {place.group(1)} ({place.group(2)}, {place.group(3)})" if place else ""
-        ok &= verdict(f"ir_spread/{net}", total_pct <= limit,
-                      f"{total_pct:.3f}% (at most {limit}): top {top_pct:.3f}% ({drop_mv:.1f} mV{where}) "
-                      f"and the partition's own {part_drop:.3f}%", pending)
+        ok &= verdict(f"ir_spread/{net}", top_pct <= top_limit and sum_pct <= budget,
+                      f"top {bar(top_pct, top_limit)}, both levels {bar(sum_pct, budget)}: "
+                      f"top {drop_mv:.1f} mV{where}, partition's own {part_drop:.3f}%", pending)
     return 0 if ok else 1
 
 
