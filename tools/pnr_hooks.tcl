@@ -9,6 +9,11 @@ proc tool_settings {} {
   # into or over a hardened block, which no limit of the project asks for: at the top it
   # added 40,815 buffers at global route and left an overflow of 64,940 tracks.
   set_signoff_parts -noise_cures 0
+
+  # Port buffers of a level that asks for them stay through every repair
+  if {[info exists ::settings(keep_port_buffers)] && $::settings(keep_port_buffers)} {
+    set_opt_config -keep_port_buffers 1
+  }
 }
 
 # Clock tree on global routes. The tree is built on straight wires, and at the top the
