@@ -126,6 +126,36 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 
 # ----------------------------------------------------------------------------
+# Partition clock delays
+# ----------------------------------------------------------------------------
+# A level may clock a hardened partition later than the tree's balance, where the
+# partition's inputs miss setup and its outputs have slack to give. Buffers are added
+# at the partition's clock pin one at a time until the pin's arrival has grown by the
+# delay asked for, and are kept out of later tree repairs.
+if {[info exists settings(partition_clock_delay)]} {
+  estimate_parasitics -placement
+  foreach {name delay} $settings(partition_clock_delay) {
+    set pin [get_pins $name/clk]
+    set base [get_property $pin arrival_max_rise]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [center [$iterm getBBox]] px py
+    lassign [center [[$iterm getInst] getBBox]] mx my
+    set y [expr {[ord::dbu_to_microns $py] + ($py > $my ? 1.0 : -1.0)}]
+    set added 0.0
+    for {set count 1} {$count <= 4 && $added < $delay - 5.0} {incr count} {
+      set buffer [string map {. _} $name]_clock_delay_$count
+      insert_buffer -buffer_cell [lindex $settings(clock_buffers) 0] -load_pins $pin \
+        -location [list [ord::dbu_to_microns $px] $y] -buffer_name $buffer -net_name $buffer
+      [$iterm getNet] setSigType CLOCK
+      set_dont_touch [get_cells $buffer]
+      estimate_parasitics -placement
+      set added [expr {[get_property $pin arrival_max_rise] - $base}]
+    }
+    puts [format "Partition %s: clock %.1f ps later with %d buffers (asked %.1f ps)" $name $added [expr {$count - 1}] $delay]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 repair_timing -setup

@@ -109,13 +109,13 @@ proc eco_round {round} {
   }
 
   # Slew and capacitance first, then hold, then spare hold buffers, then setup. Each
-  # change costs a reroute in a crowded layout, so hold repair pads only the ends that
-  # miss, and setup repair only sizes cells and swaps their threshold: on run T-W the
+  # change costs a reroute in a crowded layout, so hold repair pads only the ends under
+  # a small margin, and setup repair only sizes cells and swaps their threshold: on run T-W the
   # added buffering gained 4 ps for 4,086 buffers and 22,816 rerouted nets.
   global_route -start_incremental
   repair_far_clock_pins $round
   repair_design
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin $settings(routed_hold_margin)
   set neighbours [remove_spare_hold_buffers $settings(hold_margin)]
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 
