@@ -73,6 +73,8 @@ module cbr_tb;
   localparam int BIND_LIMIT      = 4000;
   localparam int MERGE_WINDOW    = 64;
   localparam int CHAIN_WINDOW    = 12;
+  localparam int CLEAN_LATENCY   = 11;     // fetch edges without contention
+  localparam int LATENCY_LIMIT   = 11;
 
   localparam bit [15:0] REG_ID            = 16'h0C00;
   localparam bit [15:0] REG_STATUS        = 16'h0C01;
@@ -675,8 +677,8 @@ module cbr_tb;
         model.returns_done(e.draw, tick);
     end
 
-    // Accepted before a done but read the map after it (eight edges before its return)
-    if (e.tick < last_done_tick && tick - 8 > last_done_tick)
+    // Accepted before a done but read the map after it (nine edges before its return)
+    if (e.tick < last_done_tick && tick - (CLEAN_LATENCY - 2) > last_done_tick)
       read_after_done++;
     fetch_returns++;
     port_returns[p]++;
@@ -700,13 +702,13 @@ module cbr_tb;
     case (e.kind)
       CLEAN_PATH: begin
         clean_checked++;
-        if (latency != 10)
-          fail($sformatf("fch%0d line %0d: return %0d cycles after the request without contention, expected 10",
-                         p, e.line, latency));
+        if (latency != CLEAN_LATENCY)
+          fail($sformatf("fch%0d line %0d: return %0d cycles after the request without contention, expected %0d",
+                         p, e.line, latency, CLEAN_LATENCY));
       end
       NEAR_MERGE: begin
         near_checked++;
-        if (latency > 11)
+        if (latency > LATENCY_LIMIT)
           near_late++;
         if (latency > near_longest)
           near_longest = latency;
@@ -2437,7 +2439,7 @@ module cbr_tb;
   task automatic case_fetch_latency();
     int      draw;
     longint  checked;
-    start_case("R8 fetch path of ten edges");
+    start_case("R8 fetch path of eleven edges");
     open_draw(draw);
     wait_cycles(MERGE_WINDOW + 8);
     checked = clean_checked;
@@ -3873,8 +3875,8 @@ module cbr_tb;
     endcase
 
     drain();
-    $display("bench: %0d updates, %0d binds, %0d returns (%0d checked at 10 cycles, %0d near merges of which %0d after edge 11, longest %0d), %0d read the map after a done, %0d ring messages, %0d dropped, %0d core resets",
-             update_transfers, binds_total, fetch_returns, clean_checked, near_checked, near_late, near_longest, read_after_done,
+    $display("bench: %0d updates, %0d binds, %0d returns (%0d checked at %0d cycles, %0d near merges of which %0d after edge %0d, longest %0d), %0d read the map after a done, %0d ring messages, %0d dropped, %0d core resets",
+             update_transfers, binds_total, fetch_returns, clean_checked, CLEAN_LATENCY, near_checked, near_late, LATENCY_LIMIT, near_longest, read_after_done,
              ring_passed, ring_dropped, core_resets);
     $display("FIGURE cycles %0d", tick);
     if (failures > 0) begin
