@@ -8,11 +8,18 @@ EQ_STAGES    := 6_detail_place 7_cts 8_global_route 9_detail_route 9_eco 9_rerou
 eq_stage      = $(or $(EQ_STAGE),$(basename $(notdir $(lastword $(wildcard $(foreach stage,$(EQ_STAGES),$(BUILD)/$(1)/$(stage).odb))))),6_detail_place)
 EQ_THREADS   ?= 3
 EQ_BUDGET_S  ?= 1200
-EQ_LEVELS    := cbr_part cbr_top
+EQ_LEVELS    := cbr_part cbr_top cbr_part_eco
+
+# Top module, sources and flow constraints of a level, unless the level names its own
+# (an ECO's build folder holds the patched copy of a level's RTL)
+eq_top       = $(or $(EQ_TOP_$(1)),$(1))
+eq_files     = $(or $(EQ_FILES_$(1)),$(call rtl_files,$(1)))
+eq_sdc       = $(or $(EQ_SDC_$(1)),$(call flow_sdc,$(1)))
 
 # Clocks of each level
-EQ_CLOCKS_cbr_part := clk
-EQ_CLOCKS_cbr_top  := clk ring_clk
+EQ_CLOCKS_cbr_part     := clk
+EQ_CLOCKS_cbr_top      := clk ring_clk
+EQ_CLOCKS_cbr_part_eco := clk
 
 # The scan chains drive these outputs in the layout only, and the RTL ties them low
 EQ_REMOVE_PORTS := scan_out
@@ -58,12 +65,12 @@ define eq_prepare
 	EQ_DATABASE=$(BUILD)/$(1)/$(call eq_stage,$(1)).odb EQ_NETLIST=$(2)/in/layout.v EQ_REMOVE_PORTS="$(EQ_REMOVE_PORTS)" \
 	$(call eq_netlist,$(2)/netlist.log)
 
-	$(SYNTH_TOOL) ref --top $(1) --language 1364-2005 --threads $(EQ_THREADS) $(addprefix --lib ,$(EQ_LIBS)) \
+	$(SYNTH_TOOL) ref --top $(call eq_top,$(1)) --language 1364-2005 --threads $(EQ_THREADS) $(addprefix --lib ,$(EQ_LIBS)) \
 	  $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) $(addprefix --remove-port ,$(EQ_REMOVE_PORTS)) \
-	  -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(call rtl_files,$(1)) > $(2)/ref.log 2>&1
+	  -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(call eq_files,$(1)) > $(2)/ref.log 2>&1
 
-	SYNTH_TOP=$(1) SYNTH_NETLIST=$(2)/synth/1_synth.v SYNTH_REPORTS=$(2)/synth/reports SYNTH_THREADS=$(EQ_THREADS) \
-	SYNTH_FILES="$(call rtl_files,$(1))" SYNTH_SDC="$(call flow_sdc,$(1))" \
+	SYNTH_TOP=$(call eq_top,$(1)) SYNTH_NETLIST=$(2)/synth/1_synth.v SYNTH_REPORTS=$(2)/synth/reports SYNTH_THREADS=$(EQ_THREADS) \
+	SYNTH_FILES="$(call eq_files,$(1))" SYNTH_SDC="$(call eq_sdc,$(1))" \
 	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" SYNTH_EXTRA_LIBS="$(SYNTH_EXTRA_LIBS_$(1))" SYNTH_STAGES=$(2)/in/stages \
 	$(call synthesize,,$(2)/synth/synth.log)
 	$(if $(SYNTH_BLACKBOXES_$(1)),for stage in $(2)/in/stages/*.v; do cat $(2)/in/ref.v.boxes >> $$stage; done)
@@ -73,8 +80,8 @@ define eq_prepare
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	   echo "verilog_design1_top: '$(1)'"; \
-	   echo "verilog_design2_top: '$(1)'"; \
+	   echo "verilog_design1_top: '$(call eq_top,$(1))'"; \
+	   echo "verilog_design2_top: '$(call eq_top,$(1))'"; \
 	   echo "liberty_files: $(call eq_list,$(EQ_LIBS))"; \
 	   echo "mode: replace"; \
 	   echo "golden_x: $(EQ_GOLDEN_X)"; \
