@@ -1,0 +1,45 @@
+#!/bin/sh
+# ============================================================================
+# patch.sh  ECO patches from the edited copies in eco/src
+# ============================================================================
+# Each edited copy is first merged with the present tree's file (three-way, from
+# the commit named in eco/src/BASE), so that changes made to the tree since then
+# are kept, and the patches are then the differences from the tree. A conflict
+# stops the script and leaves both files as they were.
+set -eu
+cd "$(dirname "$0")/.."
+
+base=$(cat eco/src/BASE)
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+# Merge
+for copy in $(cd eco/src && find rtl tb -type f | sort); do
+  git show "$base:$copy" > "$work/base"
+  if ! git merge-file -p "eco/src/$copy" "$work/base" "$copy" > "$work/merged"; then
+    echo "patch.sh: $copy conflicts with the tree; merge it by hand in eco/src/$copy" >&2
+    exit 1
+  fi
+  mkdir -p "$work/merged_tree/$(dirname "$copy")"
+  cp "$work/merged" "$work/merged_tree/$copy"
+done
+
+# Patches, one for the design and one for the testbench
+for part in rtl tb; do
+  patch_file=eco/cbr_part_$part.patch
+  : > "$work/$part.patch"
+  for copy in $(cd eco/src && find $part -type f | sort); do
+    diff -u --label "a/$copy" --label "b/$copy" "$copy" "$work/merged_tree/$copy" >> "$work/$part.patch" || true
+  done
+  if [ ! -s "$work/$part.patch" ]; then
+    echo "patch.sh: no change in $part" >&2
+    exit 1
+  fi
+  cp "$work/$part.patch" "$patch_file"
+  echo "patch.sh: $patch_file, $(grep -c '^[-+][^-+]' "$patch_file") changed lines"
+done
+
+# Copies take the merged files
+for copy in $(cd eco/src && find rtl tb -type f | sort); do
+  cp "$work/merged_tree/$copy" "eco/src/$copy"
+done

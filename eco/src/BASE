@@ -1,0 +1,1 @@
+4841515cc233664fca9963e5b5f624a4bdae44b8
