@@ -4,7 +4,6 @@
 
 import os
 import re
-import sys
 
 import klayout.db as db
 
@@ -40,7 +39,7 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
 if top is None:
-    sys.exit(f"stream: no cell {top_name} in {def_file}")
+    raise RuntimeError(f"stream: no cell {top_name} in {def_file}")
 
 # ----------------------------------------------------------------------------
 # Layouts of blocks and cells
@@ -69,7 +68,7 @@ for cell in layout.each_cell():
         if not EMPTY_ALLOWED.match(cell.name):
             missing.append(cell.name)
 if missing:
-    sys.exit(f"stream: {len(missing)} cells have no layout: {' '.join(sorted(missing)[:20])}")
+    raise RuntimeError(f"stream: {len(missing)} cells have no layout: {' '.join(sorted(missing)[:20])}")
 
 layout.write(gds_file)
 print(f"stream: wrote {gds_file} with {layout.cells()} cells")
