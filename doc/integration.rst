@@ -5,29 +5,30 @@ Gozo-CBR integration notes
 Gozo-CBR is the constant-buffer snapshot ring of the graphics front end. It
 takes buffer updates from the command processor on its west edge, serves
 constant fetches to the shader front end on its east edge, and has a register
-ring stop on its south edge. The block is a hardened top level of about
-724 um by 362 um in ASAP7 with four placed copies of one partition, and it runs
-at 1.35 GHz. The ports and their behaviour are specified in the interface
-specification.
+ring stop on its south edge. The block is a hardened top level, ``cbr_top``, of
+714.366 um by 357.210 um in ASAP7. It holds four placed copies of one partition,
+``cbr_part``, of 261.738 um by 122.580 um, and it runs at 1.35 GHz. The ports
+and their behaviour are specified in the interface specification.
 
 1. Clocks and resets
 ====================
 
-The block needs the clocks below. ``clk`` must run during a core reset and
-``ring_clk`` during a ring reset.
+The block needs the clocks below. The names are those of the constraints.
+``clk`` must run during a core reset and ``ring_clk`` during a ring reset.
 
 ============  ===========  ============  ========================================
-Clock         Frequency    Port          Notes
+Clock         Frequency    Port          Modes
 ============  ===========  ============  ========================================
-core          1.35 GHz     ``clk``       functional mode
-scan shift    100 MHz      ``clk``       shift mode, ``scan_en`` = 1
-ring          100 MHz      ``ring_clk``  both modes, asynchronous to the core
-                                         and scan clocks
+``clk``       1.35 GHz     ``clk``       functional (func)
+``scan_clk``  100 MHz      ``clk``       shift, with ``scan_en`` = 1
+``ring_clk``  100 MHz      ``ring_clk``  both modes, asynchronous to ``clk``
+                                         and ``scan_clk``
 ============  ===========  ============  ========================================
 
-Both resets are active low and may be asserted asynchronously. They are
-synchronized inside the block, and their inputs are bounded by a maximum delay
-of 740.7 ps. The resets are independent and may overlap in any order.
+Uncertainty is 22 ps for setup and 8 ps for hold on every clock. Both resets
+are active low and may be asserted asynchronously. They are synchronized inside
+the block, and their inputs are bounded by a maximum delay of 740.7 ps. The
+resets are independent and may overlap in any order.
 
 ==============  ==============  ===========================================
 Reset           Minimum length  Effect
@@ -43,7 +44,22 @@ Reset           Minimum length  Effect
 
 A done given during a core reset is not taken, and a done after the reset for a
 draw begun before it is dropped and counted in ``DROPPED``. No message is
-passed on the ring while the ring stop is in reset.
+passed on the ring while the ring stop is in reset. The partitions take the
+synchronized core reset from the top as a registered input ``rst_n``, timed
+like their other inputs.
+
+The clock reaches the partitions' registers through the top's tree and then
+each partition's own tree from its ``clk`` pin. The arrival at register clock
+pins in the flat timing of the hand-off (top T-X3 with partition R9) is given
+below, earliest early to latest late.
+
+==========  ==================  ==================  ==================
+Corner      Top registers       Partition           Partition alone
+                                registers, flat     (from its pin)
+==========  ==================  ==================  ==================
+SS          450.7 to 674.9 ps   449.1 to 609.3 ps   196.6 to 275.0 ps
+FF          288.1 to 464.5 ps   290.8 to 415.8 ps   118.2 to 172.6 ps
+==========  ==================  ==================  ==================
 
 2. Obligations of the neighbours
 ================================
@@ -74,8 +90,8 @@ the rules below.
    arrival cycle.
 
 Returns on one port come in request order. Without contention a return is
-registered at the tenth edge counting the request's transfer edge, within the
-limit of 11. Two fetches for one partition in one cycle take turns, so such
+registered at the eleventh edge counting the request's transfer edge, which is
+the limit. Two fetches for one partition in one cycle take turns, so such
 traffic gets one line a cycle.
 
 2.3 Register ring
@@ -117,8 +133,9 @@ scan             south  ``scan_en``, ``scan_in[39:0]``,               shift only
 
 The fetch request and return pins sit at the middle of the east edge. Their
 budgets leave about 260 ps of the cycle inside the block, so every one of these
-ports is registered at the pin. The partition's own port budgets are part of
-the hand-off, in its constraints.
+ports is registered at the pin. In functional mode the scan ports carry nothing,
+but each chain's last register still reaches its scan output, so they get all
+but 100 ps of the cycle there.
 
 4. Scan
 =======
@@ -129,29 +146,260 @@ partition ``p`` and chains 0 to 7 are the top's own. The ring stop's registers f
 chain of their own on ``ring_clk``, so ``ring_clk`` must run during shift. No
 chain crosses clock domains. The chain lengths are recorded in runs/.
 
-5. Hand-off views
+5. Partition port budgets
+=========================
+
+Every partition port is registered at its pin on both sides, so each channel
+between the levels is one register-to-register cycle, split between the top's
+wire and the partition's pin logic. The partition's constraints give the
+outside 60% of the cycle on every input and output and keep 40% for the
+partition's pin buffers and wire. The delays count from the mean clock arrival
+at the partition's registers, which the constraints place at the register
+clock pin nearest that mean, at each corner. The least delay is 0, so hold at
+the pin registers is closed inside the partition.
+
+The budgets of each mode are listed below.
+
+=======  ============  =========  ============  ============  ==============
+Mode     Clock         Period     Outside, max  Outside, min  Partition side
+=======  ============  =========  ============  ============  ==============
+func     ``clk``       740.7 ps   444.4 ps      0 ps          296.3 ps
+shift    ``scan_clk``  10 ns      4 ns          0 ps          6 ns
+=======  ============  =========  ============  ============  ==============
+
+The budgets apply to every port but ``clk``, which carries the clock. The ports
+are grouped by interface below, with their bit counts at ``LANES`` = 2.
+
+===============  ===============================================  ====  ====
+Interface        Ports                                            In    Out
+===============  ===============================================  ====  ====
+clock            ``clk``                                          1
+reset            ``rst_n``                                        1
+scan             ``scan_en``, ``scan_in[7:0]``,                   9     8
+                 ``scan_out[7:0]``
+fetch read       ``fq_valid``, ``fq_port``, ``fq_entry[15:0]``    18
+fetch return     ``fr_valid``, ``fr_port``, ``fr_data[511:0]``,         515
+                 ``fr_err``
+lane slots       ``lb_busy[1:0]``                                       2
+merge            ``mq_valid``, ``mq_line``, ``mq_new``,           620   2
+                 ``mq_entry``, ``mq_full``, ``mq_data``,
+                 ``mq_be``, ``mq_flip``, ``mq_ready[1:0]``
+counts           ``ri_valid``, ``ri_op``, ``ri_line``,            29
+                 ``rd_valid``, ``rd_entry``
+free lines       ``fl_valid``, ``fl_line[8:0]``,                  2     10
+                 ``fl_ready[1:0]``
+status           ``st_corrected``, ``st_uncorrectable``,                17
+                 ``st_lost``, ``st_free``
+total                                                             680   554
+===============  ===============================================  ====  ====
+
+The top's constraints set no delay at the partition's pins. The top times each
+partition by its timing view, whose arcs hold the partition's side, and the
+flat timing across both levels checks the sum of both sides on every channel.
+On the hand-off's layouts (top T-X3 with partition R9) flat timing misses setup
+at SS by 43.7 ps on 651 ends. The worst is the count channel into ``u_part2``
+(``g_count[2].u_count_queue.ri_line[5]`` to ``u_part2/u_input.ri_line_q[5]``),
+where the top's side, with the clock skew between the levels, takes more than
+its 444.4 ps. Hold is met flat at both
+corners, by 14.7 ps at SS and 0.2 ps at FF.
+
+6. Supply
+=========
+
+6.1 Feed points
+---------------
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.70 V typical (0.63 V at SS,
+0.77 V at FF). The top's grid is an M8 and M9 mesh of 2.0 um straps every
+10 um over M7 straps, which land on each partition's M6 straps at every
+crossing. The partition's supply pins are its M5 and M6 straps over its whole
+area, so each partition is fed through the top's M7 straps across its whole
+area.
+
+The top is fed at bumps on its M9 straps. The power grid stage places them by
+the rule below and writes them beside the top's database as the supply sources
+that the sign-off drop analysis reads (``supply_sources.toml``).
+
+=======================  =====================================================
+Item                     Rule
+=======================  =====================================================
+layer                    M9
+pitch along a strap      50 um
+columns                  the first strap of the rail at least 50 um east of
+                         the last column
+``VSS`` against ``VDD``  half a pitch (25 um) apart in both directions
+feed points a bump       three, 6 um apart along the strap, for a 16 um pad
+=======================  =====================================================
+
+On the 714.366 um by 357.210 um outline the rule gives 15 columns of 7 ``VDD``
+bumps and 14 columns of 6 ``VSS`` bumps, so 105 and 84 bumps with 315 and 252
+feed points. The drop figures below hold for a package whose bumps meet the
+straps at these points.
+
+6.2 Drop shares
+---------------
+
+The static drop limit of 3% a rail is shared between the levels, since their
+drops add. The shares and the measured drops are listed below, at the typical
+corner where sign-off judges the drop.
+
+=========  =====  ========  ==========================  ========================
+Level      Share  At 0.70V  Measured                    Run
+=========  =====  ========  ==========================  ========================
+partition  1%     7 mV      0.87%                       R9, whole sign-off run
+top        2%     14 mV     1.47% ``VDD`` (10.3 mV),    T-X3, spread drop check
+                            1.80% ``VSS`` (12.6 mV)
+both       3%     21 mV     2.34% ``VDD``, 2.67%        sum of the two
+                            ``VSS``
+=========  =====  ========  ==========================  ========================
+
+The partition's share runs from its M6 pins to its cells, and the top's from
+the feed points to the partitions' M6 pins and the top's own cells. The
+sign-off drop analysis of the top loads each partition at one point at its
+centre, and on T-X3 it reads 6.04% on ``VDD`` and 5.83% on ``VSS``. The spread
+drop check (``make ir-spread``) feeds each partition over all its supply pin
+vias and stands in for it. The difference stays listed as a limitation of the
+sign-off tool.
+
+7. Hand-off views
 =================
 
-The Makefile builds the views below under build/ with ``make views``, from the
-final routed database of each level, after the ECO once it is applied.
+7.1 Building
+------------
 
-=================  =================  ==========================================
-View               Levels             Corners or modes
-=================  =================  ==========================================
-GDS                partition, top     merged with the kit's standard cells
-LEF abstract       partition, top
-Liberty            partition, top     slow (SS, 0.63 V, 100 C), typical (TT,
-                                      0.70 V, 25 C), fast (FF, 0.77 V, 0 C)
-netlist            partition, top
-SPEF               partition, top     one a corner
-SDC                partition, top     func and shift
-=================  =================  ==========================================
+``make handoff`` builds the views below into build/handoff/ from the final
+databases of both levels, from a clean checkout through every flow stage. It
+runs flat timing across both levels (``make flat-timing``) and copies its
+reports, checks every view (section 7.3) and writes a manifest with the size
+and SHA-256 digest of each file (``manifest.tsv``). To build the set from the
+databases that stand, without letting make rebuild older stages, each layout
+file is named to make as old: ``make handoff $(make -s handoff-hold)``.
+``make handoff HANDOFF_ECO=1`` builds the ECO's set into build/handoff/eco/
+from the ECO's databases, with its flat timing (``make flat-timing-eco``).
+``make handoff-case`` plants faults in copies of the set, and every check must
+fail them.
 
-The kit ships no layout for its SRAMs, so the GDS does not contain their
-contents. The flat timing reports across both levels, from before and after the
-ECO, and the sign-off state of each level are recorded in runs/.
+The set described here was built from partition run R9 and top run T-X3. T-X3
+predates the crossbar's return stage, so its netlist registers a fetch's return
+at the tenth edge, one edge before the interface specification's eleventh.
 
-6. SRAM models
+7.2 Contents
+------------
+
+The set holds the views below. Sizes are those of the R9 and T-X3 set.
+
+==============================  =========================  =================================  ========
+File                            View                       Made by                            Size
+==============================  =========================  =================================  ========
+``gds/cbr_part.gds``            partition layout           the flow's stream of the final     94 MB
+                                                           DEF with the kit's cell layouts
+``gds/cbr_top.gds``             top layout, with the       the same, with the partition's     575 MB
+                                partition placed four      GDS in each placement
+                                times
+``lef/cbr_part.lef``            partition abstract         abstract of the placed partition,  0.2 MB
+                                                           M1 to M6 blocked over the outline
+``lib/cbr_part_CORNER.lib``     partition timing at SS,    timing model of the routed and     3.3 MB
+                                TT and FF                  extracted partition, one session   each
+                                                           a corner, with no input driver
+``netlist/LEVEL.v``             netlist of each level      the final stage of each level      11 MB,
+                                                                                              135 MB
+``spef/LEVEL_CORNER.spef``      parasitics of each level   extraction of the final database   57 MB,
+                                at SS, TT and FF           with the kit's rules, one session  167 MB
+                                                           a corner                           each
+``sdc/LEVEL.MODE.sdc``          effective constraints of   the timing tool on the final       0.6 to
+                                each level in func and     database at SS, from the           0.8 MB
+                                shift                      committed constraints
+``constraints/LEVEL.MODE.sdc``  constraints as committed   copies                             7 kB
+                                                                                              at most
+``budgets/cbr_part.MODE.txt``   partition port budgets,    read from the effective            98 kB
+                                one row a port             constraints                        each
+``timing/flat/``                flat timing reports        ``make flat-timing``               0.5 MB
+``timing/verdicts.txt``         verdicts of that run       the same                           3 kB
+``checks/``                     results of the checks      section 7.3                        5 kB
+``manifest.tsv``                file list, sizes, digests  the hand-off script                6 kB
+==============================  =========================  =================================  ========
+
+The committed constraints source the sign-off helper, which places the port
+delays at the mean clock arrival. The effective constraints name instead the
+register clock pin that the helper chose at SS, so they can be read without it.
+The top's netlist and constraints name the partition as the cell ``cbr_part``,
+so a top session needs the partition's timing view or its netlist.
+
+The kit has one set of extraction rules for every corner. Each corner's
+session extracts the same parasitics, so the three files of a level are the
+same extraction under each corner's name, and the manifest gives them equal
+digests. Flat timing reads the same parasitics at both of its corners.
+
+The flat timing reports of each mode and corner are ``flat_MODE_CORNER.txt``
+(figures), ``.rpt`` (worst paths, those across the boundary first) and
+``.compare`` (flat against each level alone), with the sessions of each level
+alone beside them (``part_*`` and ``top_*``).
+
+7.3 Checks
+----------
+
+Every view is checked before the manifest lists it. The checks and their
+results on the R9 and T-X3 set are listed below.
+
+=============  =============================================  ==========================
+Check          What is compared                               Result on R9 and T-X3
+=============  =============================================  ==========================
+read-back      netlist, SS parasitics and effective           equal in all 4 sessions
+               constraints of each level and mode, read in a  (top func: setup -43.14,
+               new session, against the final database with   hold +21.64 ps, 2
+               the committed constraints: worst and total     endpoints bounded by
+               slack, drivers without parasitics,             ``set_max_delay`` alone)
+               unconstrained endpoints
+abstract       size against the die of the final DEF, signal  261.738 x 122.580 um,
+               pins against the netlist's ports, supply pins  1,234 pins, ``VDD`` and
+                                                              ``VSS``
+timing views   pins and directions against the netlist,       all three match, mean
+               nominal voltage and temperature against the    clock-to-output SS 366.6,
+               kit's cells of the corner, mean clock-to-      TT 268.6, FF 213.4 ps
+               output falling from SS to TT to FF
+parasitics     design name, and each corner's file against    equal
+               SS's apart from the date line
+budgets        a maximum and a minimum delay on every port    1,233 ports in each mode
+               but the clock
+GDS            one top cell each, outlines against the        all match, 4 placements
+               abstract and die, the top's partition
+               instances against its DEF placements, the
+               partition cell in the top against the
+               partition's GDS (shapes by layer, instances
+               by cell)
+flat timing    the run's verdicts and its reports present     func SS setup -43.7 ps,
+                                                              listed as pending, every
+                                                              other verdict passes
+=============  =============================================  ==========================
+
+The planted case of ``make handoff-case`` removes a pin from the abstract,
+puts the SS timing view under the TT name, doubles one net's capacitance in
+the partition's TT parasitics, removes every output delay from the partition's
+functional constraints and deletes one partition placement from the top's GDS.
+Each of these fails its check.
+
+7.4 Not checked
+---------------
+
+The hand-off checks leave out the items below.
+
+- DRC and LVS of the hand-off GDS. They are part of each level's sign-off run
+  (R9 passed its whole run, and T-X3 passed DRC and LVS in its runs by group).
+  The GDS check compares outlines, placements and counts, not geometry.
+- The kit ships no layout for its SRAMs, so the GDS does not contain their
+  contents.
+- Pin shapes and layers of the abstract against the GDS. Pins are compared by
+  name only.
+- The timing views' arc values against the partition's own timing. Sign-off
+  does not judge a block's Liberty against its layout either.
+- The effective constraints at TT and FF. They are read back at SS only, and
+  at FF the sign-off helper may choose another reference pin.
+- Equivalence of the netlists with the RTL. It is proved by the equivalence
+  targets of the flow, not by the hand-off.
+- No abstract or timing model of the top is written. The top is handed off as
+  layout, netlist, parasitics and constraints.
+
+8. SRAM models
 ==============
 
 The kit's SRAMs have Liberty views at the typical corner only. Sign-off derates
@@ -161,8 +409,23 @@ models are unusable, so the project uses its own models of the four macro
 types. The SRAM power used for the drop analysis is 4 mW for a 256x128, 2 mW for
 a 256x64 and 1 mW for the others.
 
-7. Known limitations
-====================
+9. ECO
+======
+
+The ECO keeps a zero-count line out of the free bitmap until the fetches that
+reached the partition before its last decrement have returned (the plan,
+section 17). It is placed in the partition master beside the count register
+file and adds no port. The outline, pins and budgets stay fixed, both levels
+close again to the same targets, and at least 97% of the partition's placed
+instances keep their master and location. At the ports, a draw's done may then
+follow the transfer of the draw's last fetch request (section 2.2).
+
+The ECO's set is built with ``make handoff HANDOFF_ECO=1``. Its figures (kept
+instances, slack of both levels and flat timing in every mode at both corners)
+are given here once that set has been built and checked.
+
+10. Known limitations
+=====================
 
 The full rates (two fetched lines and one partial-line update a cycle) hold
 when traffic is spread evenly over partitions and lanes and a new version is
