@@ -62,9 +62,10 @@ $(HANDOFF_OUT)/gds/%.gds: $$(call handoff_build,$$*)/10_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_OUT)/netlist/%.v: $$(call handoff_build,$$*)/10_final.v
+# The final stage writes the netlist beside its database, with no rule of its own
+$(HANDOFF_OUT)/netlist/%.v: $$(call handoff_build,$$*)/10_final.odb
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(<D)/10_final.v $@
 
 $(HANDOFF_LEF): $(HANDOFF_VIEWS)/cbr_part.lef
 	@mkdir -p $(@D)
@@ -161,7 +162,7 @@ flat-timing-eco:
 
 # The reports of this run are copied, and the run's verdicts listed. The line with
 # the sub-make runs under make -n too, so it makes its own folder.
-HANDOFF_FLAT_NEEDS = $(foreach level,$(LEVELS),$(call handoff_build,$(level))/10_final.odb $(call handoff_build,$(level))/10_final.v) \
+HANDOFF_FLAT_NEEDS = $(foreach level,$(LEVELS),$(call handoff_build,$(level))/10_final.odb) \
                      $(HANDOFF_VIEWS)/cbr_part.lef $(foreach corner,$(TIMING_CORNERS),$(call handoff_lib,$(corner))) \
                      $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)),$(call toml_sdc,$(level),$(mode)))) \
                      scripts/flat_timing.tcl
