@@ -101,7 +101,7 @@ signoff:
 	signoff run signoff/cbr_part.toml -j $(SIGNOFF_JOBS) --record; part=$$?; \
 	signoff run signoff/cbr_top.toml -j $(SIGNOFF_JOBS) --record; top=$$?; \
 	$(MAKE) -k flat-timing layout-metrics-cbr_part layout-metrics-cbr_top \
-	  scan-shift-cbr_part scan-shift-cbr_top reset-x ir-spread; own=$$?; \
+	  scan-shift-cbr_part scan-shift-cbr_top reset-x ir-spread eco-kept eco-kept-case; own=$$?; \
 	test $$part -eq 0 -a $$top -eq 0 -a $$own -eq 0
 
 # ----------------------------------------------------------------------------

@@ -1,14 +1,14 @@
 --- a/tb/cbr_tb.sv
 +++ b/tb/cbr_tb.sv
-@@ -115,6 +115,7 @@
-   localparam int CASE_VERSIONS    = 24;
+@@ -116,6 +116,7 @@
    localparam int TEST_MODELS      = 25;
    localparam int TEST_BUFFER      = 26;
-+  localparam int TEST_FREE_RACE   = 27;
+   localparam int CASE_MODELS      = 27;
++  localparam int TEST_FREE_RACE   = 28;
  
    localparam int CLEAN_PATH   = 0;
    localparam int NEAR_MERGE   = 1;
-@@ -3579,6 +3580,111 @@
+@@ -3594,6 +3595,111 @@
    endtask
  
    // ==========================================================================
@@ -120,7 +120,7 @@
    // Case processes
    // ==========================================================================
    // Tests and long cases run in processes of their own, one at a time, so that
-@@ -3805,6 +3911,14 @@
+@@ -3828,6 +3934,14 @@
      end
    end
  
@@ -135,15 +135,15 @@
    // ==========================================================================
    // Run
    // ==========================================================================
-@@ -3835,6 +3949,7 @@
-     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
+@@ -3863,6 +3977,7 @@
        case (test_name)
-         "workload", "churn", "races": watchdog_cycles = 15000;
+         "workload", "churn":          watchdog_cycles = 15000;
+         "directed", "races":          watchdog_cycles = 30000;
 +        "free_race":                  watchdog_cycles = 30000;
-         "directed":                   watchdog_cycles = 30000;
          "buffer":                     watchdog_cycles = 80000;
-         "random":                     watchdog_cycles = 45000;
-@@ -3873,6 +3988,7 @@
+         "random":                     watchdog_cycles = 4000 * seeds * (phases + 2);
+         "ecc":                        watchdog_cycles = 55000;
+@@ -3900,6 +4015,7 @@
        "races":       run_test(TEST_RACES);
        "models":      run_test(TEST_MODELS);
        "buffer":      run_test(TEST_BUFFER);

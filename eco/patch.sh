@@ -5,7 +5,8 @@
 # Each edited copy is first merged with the present tree's file (three-way, from
 # the commit named in eco/src/BASE), so that changes made to the tree since then
 # are kept, and the patches are then the differences from the tree. A conflict
-# stops the script and leaves both files as they were.
+# stops the script and leaves both files as they were; once the copy is merged by
+# hand, --merged takes the copies as they are.
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -16,7 +17,9 @@ trap 'rm -rf "$work"' EXIT
 # Merge
 for copy in $(cd eco/src && find rtl tb -type f | sort); do
   git show "$base:$copy" > "$work/base"
-  if ! git merge-file -p "eco/src/$copy" "$work/base" "$copy" > "$work/merged"; then
+  if [ "${1:-}" = "--merged" ]; then
+    cp "eco/src/$copy" "$work/merged"
+  elif ! git merge-file -p "eco/src/$copy" "$work/base" "$copy" > "$work/merged"; then
     echo "patch.sh: $copy conflicts with the tree; merge it by hand in eco/src/$copy" >&2
     exit 1
   fi
