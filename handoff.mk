@@ -21,11 +21,17 @@ HANDOFF_VIEWS ?= $(HANDOFF_PART)/views
 HANDOFF_FLAT  ?= $(if $(handoff_eco),flat-timing-eco,flat-timing)
 HANDOFF_FLAT_OUT ?= $(if $(handoff_eco),$(FLAT_ECO_OUT),$(FLAT_OUT))
 
-HANDOFF_CORNERS     := SS TT FF
-HANDOFF_SDC_CORNER  := SS
-HANDOFF_MODES_cbr_part := $(call toml_modes,cbr_part)
-HANDOFF_MODES_cbr_top  := $(call toml_modes,cbr_top)
-HANDOFF_KIT_LIB      = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+HANDOFF_CORNERS    := SS TT FF
+HANDOFF_SDC_CORNER := SS
+HANDOFF_KIT_LIB     = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+
+# Modes and constraints of both levels, as their sign-off configurations name them,
+# read once: LEVEL.MODE=FILE
+HANDOFF_MODE_SDC := $(shell python3 -c 'import tomllib; print(" ".join(level + "." + mode["name"] + "=" + file \
+  for level in "$(LEVELS)".split() for mode in tomllib.load(open("signoff/" + level + ".toml", "rb"))["mode"] for file in mode["sdc"]))')
+HANDOFF_STEMS    := $(sort $(foreach entry,$(HANDOFF_MODE_SDC),$(firstword $(subst =, ,$(entry)))))
+handoff_sdc       = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_MODE_SDC)))
+handoff_modes     = $(patsubst $(1).%,%,$(filter $(1).%,$(HANDOFF_STEMS)))
 
 handoff_build = $(if $(filter cbr_part,$(1)),$(HANDOFF_PART),$(HANDOFF_TOP))
 handoff_lib   = $(HANDOFF_VIEWS)/$(PART_VIEW_SOURCE)/cbr_part_$(1).lib
@@ -44,11 +50,9 @@ HANDOFF_LEF      = $(HANDOFF_OUT)/lef/cbr_part.lef
 HANDOFF_LIBS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/lib/cbr_part_$(corner).lib)
 HANDOFF_NETLISTS = $(foreach level,$(LEVELS),$(HANDOFF_OUT)/netlist/$(level).v)
 HANDOFF_SPEFS    = $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/spef/$(level)_$(corner).spef))
-HANDOFF_STEMS    = $(foreach level,$(LEVELS),$(addprefix $(level).,$(HANDOFF_MODES_$(level))))
 HANDOFF_SDCS     = $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_OUT)/sdc/$(stem).sdc)
-HANDOFF_SOURCES  = $(addprefix $(HANDOFF_OUT)/constraints/,$(notdir $(foreach level,$(LEVELS),\
-                     $(foreach mode,$(HANDOFF_MODES_$(level)),$(call toml_sdc,$(level),$(mode))))))
-HANDOFF_BUDGETS  = $(foreach mode,$(HANDOFF_MODES_cbr_part),$(HANDOFF_OUT)/budgets/cbr_part.$(mode).txt)
+HANDOFF_SOURCES  = $(addprefix $(HANDOFF_OUT)/constraints/,$(notdir $(foreach stem,$(HANDOFF_STEMS),$(call handoff_sdc,$(stem)))))
+HANDOFF_BUDGETS  = $(foreach mode,$(call handoff_modes,cbr_part),$(HANDOFF_OUT)/budgets/cbr_part.$(mode).txt)
 HANDOFF_CHECKS   = $(HANDOFF_OUT)/checks/views.txt $(HANDOFF_OUT)/checks/gds.txt \
                    $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_OUT)/checks/$(stem).figures $(HANDOFF_OUT)/checks/$(stem).txt)
 HANDOFF_TIMING   = $(HANDOFF_OUT)/timing/verdicts.txt
@@ -99,11 +103,11 @@ handoff_part_needs = $(if $(filter cbr_top,$(1)),$(HANDOFF_LEF) $(HANDOFF_OUT)/l
 handoff_part_views = HANDOFF_PART_LEF=$(HANDOFF_LEF) HANDOFF_PART_LIB=$(HANDOFF_OUT)/lib/cbr_part_%CORNER%.lib
 
 $(HANDOFF_OUT)/sdc/%.sdc $(HANDOFF_OUT)/checks/%.figures: $$(call handoff_build,$$(basename $$*))/10_final.odb \
-    $(HANDOFF_OUT)/spef/$$(basename $$*)_$(HANDOFF_SDC_CORNER).spef $$(call toml_sdc,$$(basename $$*),$$(call stem_mode,$$*)) \
+    $(HANDOFF_OUT)/spef/$$(basename $$*)_$(HANDOFF_SDC_CORNER).spef $$(call handoff_sdc,$$*) \
     $$(call handoff_part_needs,$$(basename $$*)) scripts/handoff_views.tcl
 	@mkdir -p $(HANDOFF_OUT)/sdc $(HANDOFF_OUT)/checks $(HANDOFF_OUT)/logs
 	@$(call handoff_session,$(basename $*),constraints,HANDOFF_DB=$< HANDOFF_MODE=$(call stem_mode,$*) \
-	  HANDOFF_CORNER=$(HANDOFF_SDC_CORNER) HANDOFF_SPEF=$(word 2,$^) HANDOFF_SDC="$(call toml_sdc,$(basename $*),$(call stem_mode,$*))" \
+	  HANDOFF_CORNER=$(HANDOFF_SDC_CORNER) HANDOFF_SPEF=$(word 2,$^) HANDOFF_SDC="$(call handoff_sdc,$*)" \
 	  HANDOFF_OUTPUT_SDC=$(HANDOFF_OUT)/sdc/$*.sdc HANDOFF_FIGURES=$(HANDOFF_OUT)/checks/$*.figures $(handoff_part_views),\
 	  $(HANDOFF_OUT)/logs/constraints_$*.log)
 
@@ -164,7 +168,7 @@ flat-timing-eco:
 # the sub-make runs under make -n too, so it makes its own folder.
 HANDOFF_FLAT_NEEDS = $(foreach level,$(LEVELS),$(call handoff_build,$(level))/10_final.odb) \
                      $(HANDOFF_VIEWS)/cbr_part.lef $(foreach corner,$(TIMING_CORNERS),$(call handoff_lib,$(corner))) \
-                     $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)),$(call toml_sdc,$(level),$(mode)))) \
+                     $(foreach stem,$(HANDOFF_STEMS),$(call handoff_sdc,$(stem))) \
                      scripts/flat_timing.tcl
 
 $(HANDOFF_TIMING): $(HANDOFF_FLAT_NEEDS)
@@ -176,7 +180,7 @@ $(HANDOFF_TIMING): $(HANDOFF_FLAT_NEEDS)
 	  find $(HANDOFF_FLAT_OUT) -maxdepth 1 -newer $(HANDOFF_OUT)/logs/flat_timing.start \
 	    \( -name "*.txt" -o -name "*.rpt" -o -name "*.compare" \) -exec cp {} $(@D)/flat/ \; ; \
 	  grep -h "^PASS\|^FAIL\|^OPEN" $(HANDOFF_FLAT_OUT)/logs/*.log | sort > $@.new; cat $@.new; \
-	  for mode in $(HANDOFF_MODES_cbr_top); do for corner in $(TIMING_CORNERS); do for kind in txt rpt compare; do \
+	  for mode in $(call handoff_modes,cbr_top); do for corner in $(TIMING_CORNERS); do for kind in txt rpt compare; do \
 	    test -s $(@D)/flat/flat_$${mode}_$${corner}.$$kind \
 	      || { echo "FAIL  handoff/timing  no flat_$${mode}_$${corner}.$$kind from this run"; status=1; }; \
 	  done; done; done; \
@@ -186,6 +190,7 @@ $(HANDOFF_TIMING): $(HANDOFF_FLAT_NEEDS)
 # Hand-off
 # ----------------------------------------------------------------------------
 $(HANDOFF_OUT)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_check.py
+	@test -n "$(HANDOFF_STEMS)" || { echo "FAIL  handoff/modes  no modes read from the sign-off configurations"; exit 1; }
 	@python3 scripts/handoff_check.py manifest --root $(HANDOFF_OUT) --out $@ --tree timing $(HANDOFF_FILES)
 
 handoff: $(HANDOFF_OUT)/manifest.tsv

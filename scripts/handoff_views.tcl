@@ -19,7 +19,7 @@ proc need {args} {
 # Parasitics of one corner
 # ----------------------------------------------------------------------------
 # The kit has one set of extraction rules for every corner, so each corner's session
-# extracts the same parasitics. The make rule compares the corners' files.
+# extracts the same parasitics. The views check compares the corners' files.
 if {$step eq "extract"} {
   need $::env(HANDOFF_DB)
   read_db $::env(HANDOFF_DB)
