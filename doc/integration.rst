@@ -28,7 +28,8 @@ Clock         Frequency    Port          Modes
 Uncertainty is 22 ps for setup and 8 ps for hold on every clock. Both resets
 are active low and may be asserted asynchronously. They are synchronized inside
 the block, and their inputs are bounded by a maximum delay of 740.7 ps. The
-resets are independent and may overlap in any order.
+resets are independent and may overlap in any order. Their lengths and effects
+are listed below.
 
 ==============  ==============  ===========================================
 Reset           Minimum length  Effect
