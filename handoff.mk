@@ -7,16 +7,16 @@
 # ----------------------------------------------------------------------------
 # The final databases of both levels, or with HANDOFF_ECO=1 those of the ECO, whose
 # set goes to a folder of its own beside the first.
-ECO_PART_BUILD   ?= $(BUILD)/cbr_part_eco
-ECO_TOP_BUILD    ?= $(BUILD)/cbr_top_eco
+HANDOFF_ECO_PART ?= $(BUILD)/cbr_part_eco
+HANDOFF_ECO_TOP  ?= $(BUILD)/cbr_top_eco
 FLAT_ECO_OUT     ?= $(TIMING_OUT)/flat_eco
 FLAT_ECO_PENDING ?= $(TIMING_PENDING)
 
 HANDOFF_ECO   ?= 0
 handoff_eco    = $(filter 1,$(HANDOFF_ECO))
 HANDOFF_OUT   ?= $(BUILD)/handoff$(if $(handoff_eco),/eco)
-HANDOFF_PART  ?= $(if $(handoff_eco),$(ECO_PART_BUILD),$(BUILD)/cbr_part)
-HANDOFF_TOP   ?= $(if $(handoff_eco),$(ECO_TOP_BUILD),$(BUILD)/cbr_top)
+HANDOFF_PART  ?= $(if $(handoff_eco),$(HANDOFF_ECO_PART),$(BUILD)/cbr_part)
+HANDOFF_TOP   ?= $(if $(handoff_eco),$(HANDOFF_ECO_TOP),$(BUILD)/cbr_top)
 HANDOFF_VIEWS ?= $(HANDOFF_PART)/views
 HANDOFF_FLAT  ?= $(if $(handoff_eco),flat-timing-eco,flat-timing)
 HANDOFF_FLAT_OUT ?= $(if $(handoff_eco),$(FLAT_ECO_OUT),$(FLAT_OUT))
@@ -162,7 +162,7 @@ $(HANDOFF_OUT)/checks/gds.txt: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_TOP)/10_f
 # folder of its own
 flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(FLAT_ECO_OUT) FLAT_PENDING=$(FLAT_ECO_PENDING) \
-	  TIMING_PART_BUILD=$(ECO_PART_BUILD) TIMING_TOP_BUILD=$(ECO_TOP_BUILD)
+	  TIMING_PART_BUILD=$(HANDOFF_ECO_PART) TIMING_TOP_BUILD=$(HANDOFF_ECO_TOP)
 
 # The reports of this run are copied, and the run's verdicts listed. The line with
 # the sub-make runs under make -n too, so it makes its own folder.
@@ -233,7 +233,7 @@ handoff-case: $(HANDOFF_OUT)/manifest.tsv tests/cases/bad_handoff.py
 	@echo "the hand-off checks failed every planted fault, as they must"
 
 # Options that keep make from rebuilding the layouts that stand: make handoff $(make -s handoff-hold)
-HANDOFF_HELD = $(wildcard $(foreach build,$(BUILD)/cbr_part $(BUILD)/cbr_top $(ECO_PART_BUILD) $(ECO_TOP_BUILD),\
+HANDOFF_HELD = $(wildcard $(foreach build,$(BUILD)/cbr_part $(BUILD)/cbr_top $(HANDOFF_ECO_PART) $(HANDOFF_ECO_TOP),\
                  $(build)/*.odb $(build)/*.v $(build)/*.gds $(build)/reports/*.png $(build)/views/*.lef $(build)/views/*/*.lib))
 
 handoff-hold:
