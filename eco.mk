@@ -45,11 +45,12 @@ eco-patch:
 # Race case
 # ----------------------------------------------------------------------------
 # The case runs on the frozen RTL and on the ECO, with the probe that prints the
-# events of the raced lane by cycle.
+# events of the raced lane by cycle (defined in the run's own file list).
 ECO_RACE_SEED ?= 1
 
 define eco_race
-	$(call simulate,$(1)/tb/cbr_tb.f,cbr_tb,$(ECO_RACE_SEED)) --threads 1 +test=free_race -D FREE_RACE_PROBE > $(2) 2>&1; status=$$?; \
+	{ echo "+define+FREE_RACE_PROBE"; cat $(1)/tb/cbr_tb.f; } > $(1)/tb/race.f
+	$(call simulate,$(1)/tb/race.f,cbr_tb,$(ECO_RACE_SEED)) +test=free_race > $(2) 2>&1; status=$$?; \
 	grep -h "BENCH" $(2); exit $$status
 endef
 

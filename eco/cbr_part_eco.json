@@ -39,8 +39,7 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=workload",
       "+test=churn",
-      "+test=buffer",
-      "+test=free_race"
+      "+test=buffer"
     ],
     "instance": "dut.u_part0"
   },

@@ -1,14 +1,23 @@
 --- a/tb/cbr_tb.sv
 +++ b/tb/cbr_tb.sv
-@@ -116,6 +116,7 @@
+@@ -116,6 +116,8 @@
    localparam int TEST_MODELS      = 25;
    localparam int TEST_BUFFER      = 26;
    localparam int CASE_MODELS      = 27;
 +  localparam int TEST_FREE_RACE   = 28;
++  localparam int CASE_FREE_RACE   = 29;
  
    localparam int CLEAN_PATH   = 0;
    localparam int NEAR_MERGE   = 1;
-@@ -3594,6 +3595,111 @@
+@@ -2563,6 +2565,7 @@
+     run_case(CASE_S3);
+     run_case(CASE_HELD_BANKS);
+     run_case(CASE_VERSIONS);
++    run_case(CASE_FREE_RACE);
+     open_draw(draw);
+     fetch_all(draw);
+     close_draw(draw);
+@@ -3594,6 +3597,112 @@
    endtask
  
    // ==========================================================================
@@ -18,8 +27,9 @@
 +  // retire frees is granted at once to an update waiting for it. The draw that
 +  // holds the retired version fetches that line and is done on the next edge, so
 +  // the line is freed, taken again and rewritten while those fetches are in flight.
-+  // Each fetch must still return the line as it was at the draw's bind.
-+  task automatic test_free_race();
++  // Each fetch must still return the line as it was at the draw's bind. The case
++  // runs alone (test free_race) and at the end of the review's race cases.
++  task automatic case_free_race();
 +    int      draw [3];
 +    int      holder;
 +    int      reader;
@@ -120,30 +130,38 @@
    // Case processes
    // ==========================================================================
    // Tests and long cases run in processes of their own, one at a time, so that
-@@ -3828,6 +3934,14 @@
+@@ -3828,6 +3937,22 @@
      end
    end
  
 +  initial begin
 +    forever begin
 +      wait (test_request == TEST_FREE_RACE);
-+      test_free_race();
++      run_case(CASE_FREE_RACE);
 +      test_request = 0;
++    end
++  end
++
++  initial begin
++    forever begin
++      wait (case_request == CASE_FREE_RACE);
++      case_free_race();
++      case_request = 0;
 +    end
 +  end
 +
    // ==========================================================================
    // Run
    // ==========================================================================
-@@ -3863,6 +3977,7 @@
+@@ -3875,6 +4000,7 @@
        case (test_name)
          "workload", "churn":          watchdog_cycles = 15000;
          "directed", "races":          watchdog_cycles = 30000;
 +        "free_race":                  watchdog_cycles = 30000;
          "buffer":                     watchdog_cycles = 80000;
-         "random":                     watchdog_cycles = 4000 * seeds * (phases + 2);
+         "random":                     watchdog_cycles = 4000 * seed_list.size() * (phases + 2);
          "ecc":                        watchdog_cycles = 55000;
-@@ -3900,6 +4015,7 @@
+@@ -3912,6 +4038,7 @@
        "races":       run_test(TEST_RACES);
        "models":      run_test(TEST_MODELS);
        "buffer":      run_test(TEST_BUFFER);

@@ -51,8 +51,7 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=workload",
       "+test=churn",
-      "+test=buffer",
-      "+test=free_race"
+      "+test=buffer"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2,11 +2,13 @@
 # ============================================================================
 # patch.sh  ECO patches from the edited copies in eco/src
 # ============================================================================
-# Each edited copy is first merged with the present tree's file (three-way, from
-# the commit named in eco/src/BASE), so that changes made to the tree since then
-# are kept, and the patches are then the differences from the tree. A conflict
-# stops the script and leaves both files as they were; once the copy is merged by
-# hand, --merged takes the copies as they are.
+# Each edited copy is first merged with the present tree's file (three-way), so
+# that changes made to the tree since the last patch are kept, and the patches are
+# then the differences from the tree. The common base is the tree as the committed
+# patches found it: the committed copies with those patches taken back, or for a
+# copy not committed yet the commit named in eco/src/BASE. A conflict stops the
+# script and leaves every file as it was; once the copy is merged by hand, --merged
+# takes the copies as they are.
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -14,9 +16,25 @@ base=$(cat eco/src/BASE)
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
+# Base: the tree under the committed patches
+mkdir -p "$work/base_tree"
+for part in rtl tb; do
+  if git cat-file -e "HEAD:eco/cbr_part_$part.patch" 2>/dev/null; then
+    for copy in $(git ls-tree -r --name-only HEAD "eco/src/$part" | sed 's#^eco/src/##'); do
+      mkdir -p "$work/base_tree/$(dirname "$copy")"
+      git show "HEAD:eco/src/$copy" > "$work/base_tree/$copy"
+    done
+    git show "HEAD:eco/cbr_part_$part.patch" | patch -R -p1 --fuzz=0 --batch --quiet -d "$work/base_tree"
+  fi
+done
+
 # Merge
 for copy in $(cd eco/src && find rtl tb -type f | sort); do
-  git show "$base:$copy" > "$work/base"
+  if [ -f "$work/base_tree/$copy" ]; then
+    cp "$work/base_tree/$copy" "$work/base"
+  else
+    git show "$base:$copy" > "$work/base"
+  fi
   if [ "${1:-}" = "--merged" ]; then
     cp "eco/src/$copy" "$work/merged"
   elif ! git merge-file -p "eco/src/$copy" "$work/base" "$copy" > "$work/merged"; then
