@@ -39,17 +39,17 @@ Line ``l`` of every version is stored in partition ``l mod 4``, lane
 The clock and reset ports are listed below. All other ports are synchronous to
 ``clk`` except the ring ports, which are synchronous to ``ring_clk``.
 
-=============  ===  ==========================================================
-Port           Dir  Description
-=============  ===  ==========================================================
-``clk``        in   core clock, 740.7 ps; also the scan shift clock
-``rst_n``      in   core reset, active low, asynchronous at the pin
-``ring_clk``   in   register ring clock, 10 ns, asynchronous to ``clk``
-``ring_rst_n`` in   ring reset, active low, asynchronous at the pin
-``scan_en``    in   scan shift enable; 0 in functional operation
-``scan_in``    in   40 scan chain inputs
-``scan_out``   out  40 scan chain outputs
-=============  ===  ==========================================================
+==============  ===  =========================================================
+Port            Dir  Description
+==============  ===  =========================================================
+``clk``         in   core clock, 740.7 ps; also the scan shift clock
+``rst_n``       in   core reset, active low, asynchronous at the pin
+``ring_clk``    in   register ring clock, 10 ns, asynchronous to ``clk``
+``ring_rst_n``  in   ring reset, active low, asynchronous at the pin
+``scan_en``     in   scan shift enable; 0 in functional operation
+``scan_in``     in   40 scan chain inputs
+``scan_out``    out  40 scan chain outputs
+==============  ===  =========================================================
 
 2.2 Update port
 ---------------
@@ -99,11 +99,11 @@ bind until its done. A done may be given only after the last return of every
 fetch of that draw has been received, on a later edge than that return.
 
 The top also accepts a done on any edge after the draw's last accepted fetch
-request. The versions then stay bound until the last of those fetches has
-returned (section 3.2), and no retire reads a map row before every fetch
-accepted ahead of the done has read the map. A line whose count reaches zero
-is kept out of the free bitmap until the fetches ahead of its last decrement
-have returned only after the ECO (the Gozo-CBR plan, section 17), so until then
+request. The versions then stay bound until every fetch accepted before the
+done has returned (section 3.2), and no retire reads a map row before every
+fetch accepted ahead of the done has read the map. A line whose count reaches
+zero is kept out of the free bitmap until the fetches ahead of its last
+decrement have returned only after the ECO (the Gozo-CBR plan, section 17), so until then
 an early done relies on the fetch path's fixed latency and is outside this
 specification's guarantee.
 
@@ -192,13 +192,18 @@ A draw sees exactly the updates that transferred before its begin.
 
 Dones are not queued with updates, so a done can be taken while updates that
 transferred before it still wait. Such an update still finds the versions of
-that draw bound and takes a new version. A done that comes before the returns
-of fetches accepted ahead of it releases the draw's versions only when the
-last of those fetches has returned, so no update merges in place into a line
-still being read. An update that transfers at least eight cycles after the
-done, or after that last return where it comes later, finds the versions
-released, and one that transfers within those eight cycles may find them
-either way.
+that draw bound and takes a new version.
+
+A slot stays bound until every fetch accepted before its done has returned.
+Its done is the done of the last draw in flight that binds the slot's current
+version, and the rule counts the fetches of every draw on both ports, not only
+those of that draw. An update that transfers before the last of those returns
+therefore takes a new version, and no update merges in place into a line that
+a fetch still reads. The slot may also stay bound until the fetches accepted on
+the done's edge and on the three edges after it have returned. An update that
+transfers at least eight cycles after the done and at least eight cycles after
+the last return of all these fetches finds the slot released. An update between
+the two bounds may find the slot either way.
 
 A version number that a retire frees is taken again only by an update that
 transferred after the last done of that version, so a draw never reports a
@@ -262,6 +267,9 @@ done of a number not in flight             dropped and counted (``DROPPED``)
 retire after a done with fetches waiting   the retire starts only after every
 in the ports                               fetch accepted before the done has
                                            read the map
+update after a done while fetches are out  the slot stays bound until every
+                                           fetch accepted before the done has
+                                           returned (section 3.2)
 ring access and core traffic               independent; status values are
                                            sampled copies (section 8)
 =========================================  ===================================
@@ -492,23 +500,23 @@ bit again.
 The ring stop's registers are 32 bits wide. Reads of other addresses in the
 stop's range return zero, and writes to them are ignored.
 
-========  ================  ====  ============================================
-Address   Name              Type  Contents
-========  ================  ====  ============================================
-0x0C00    ``ID``            RO    ``0x43425201``
-0x0C01    ``STATUS``        RO    bit 0 ``core_reset``, bit 1 ``inject_armed``
-0x0C02    ``CORRECTED``     RO    corrected entries and lines, saturating
-0x0C03    ``UNCORRECTABLE`` RO    detected entries and lines, saturating
-0x0C04    ``LOST``          RO    lines lost in retire
-0x0C05    ``DROPPED``       RO    dones dropped
-0x0C06    ``FREE01``        RO    free lines of partitions 0 (bits 9:0) and 1
-                                  (bits 25:16)
-0x0C07    ``FREE23``        RO    free lines of partitions 2 and 3
-0x0C08    ``INJECT``        RW    bits 1:0 mode (0 off, 1 single, 2 double),
-                                  bit 2 target (0 line, 1 map entry), bits 10:3
-                                  word mask for a line
-0x0C09    ``CONTROL``       WO    bit 0 clears the four counters
-========  ================  ====  ============================================
+========  =================  ====  ===========================================
+Address   Name               Type  Contents
+========  =================  ====  ===========================================
+0x0C00    ``ID``             RO    ``0x43425201``
+0x0C01    ``STATUS``         RO    bit 0 ``core_reset``, bit 1 ``inject_armed``
+0x0C02    ``CORRECTED``      RO    corrected entries and lines, saturating
+0x0C03    ``UNCORRECTABLE``  RO    detected entries and lines, saturating
+0x0C04    ``LOST``           RO    lines lost in retire
+0x0C05    ``DROPPED``        RO    dones dropped
+0x0C06    ``FREE01``         RO    free lines of partitions 0 (bits 9:0) and 1
+                                   (bits 25:16)
+0x0C07    ``FREE23``         RO    free lines of partitions 2 and 3
+0x0C08    ``INJECT``         RW    bits 1:0 mode (0 off, 1 single, 2 double),
+                                   bit 2 target (0 line, 1 map entry), bits 10:3
+                                   word mask for a line
+0x0C09    ``CONTROL``        WO    bit 0 clears the four counters
+========  =================  ====  ===========================================
 
 The four counters saturate at ``0xFFFFFFFF``. Counts are taken per decode: each line read (for a fetch or a merge) and each
 entry read (for a fetch or a retire) with at least one corrected word adds one

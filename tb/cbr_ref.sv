@@ -22,6 +22,7 @@ class version_row;
   bit [63:0]   written;
   bit [1:0]    entry_state [64];
   int          binders;
+  int          holders;
   bit          superseded;
   int          serial;
   bit          waited;
@@ -34,6 +35,11 @@ class draw_record;
   version_row  row [8];
   bit [6:0]    number [8];
   bit          ambiguous [8];
+  longint      done_tick;
+  longint      must [2];
+  longint      may [2];
+  longint      may_met_tick;
+  bit          holding;
 endclass
 
 // Version number as reported by binds
@@ -67,12 +73,17 @@ class cbr_ref;
   version_row    current [8];
   draw_record    pending [$];
   draw_record    in_flight [64];
-  draw_record    held [64];
   number_record  numbers [128];
   version_row    previous_row [8];
   bit [6:0]      previous_number [8];
   bit            ambiguous [8];
   longint        release_tick [8];
+  draw_record    released_by [8];
+  draw_record    awaiting [$];
+  draw_record    settling [$];
+  longint        accepted [2];
+  longint        returned [2];
+  int            hold_edges;
   int            allocated [4][2];
   int            versions_created;
   int            versions_in_use;
@@ -166,11 +177,15 @@ class cbr_ref;
       previous_number[s] = 7'(s);
       ambiguous[s] = 0;
       release_tick[s] = -1;
+      released_by[s] = null;
     end
     pending.delete();
+    awaiting.delete();
+    settling.delete();
+    accepted = '{0, 0};
+    returned = '{0, 0};
     for (int d = 0; d < 64; d++) begin
       in_flight[d] = null;
-      held[d] = null;
     end
     for (int n = 0; n < 128; n++)
       numbers[n] = null;
@@ -198,9 +213,10 @@ class cbr_ref;
   // Update
   // ==========================================================================
   // The specification gives no latency for a done to release a version, so an
-  // update within done_settle cycles of the last done of the current version
-  // may take a new version or not. The model merges in place and skips the
-  // version number check of the next bind for that slot.
+  // update within done_settle cycles of the release may take a new version or
+  // not. The same holds until done_settle cycles after the fetches that the
+  // top may also wait for have returned (see done_draw). The model merges in
+  // place and skips the version number check of the next bind for that slot.
   function void update(int slot, int line, bit [511:0] data, bit [63:0] be,
                                  int inject_mode, bit inject_map, bit [7:0] inject_words,
                                  longint tick);
@@ -218,7 +234,7 @@ class cbr_ref;
     full = &be;
 
     // New version
-    if (row.binders > 0) begin
+    if (row.binders > 0 || row.holders > 0) begin
       version_row fresh = new;
       fresh.slot = slot;
       fresh.serial = rows_made;
@@ -232,12 +248,16 @@ class cbr_ref;
           fresh.entry[l].references++;
       end
       row.superseded = 1;
+      if (row.binders == 0) begin
+        retire(row);
+        versions_in_use--;
+      end
       current[slot] = fresh;
       row = fresh;
       versions_created++;
       fresh.waited = versions_in_use >= 128;
       versions_in_use++;
-    end else if (release_tick[slot] >= 0 && tick - release_tick[slot] <= done_settle) begin
+    end else if (settling_slot(slot, tick)) begin
       ambiguous[slot] = 1;
       ambiguous_updates++;
     end
@@ -414,34 +434,86 @@ class cbr_ref;
     return message;
   endfunction
 
-  // Returns 0 when the done is dropped. A done that comes before the returns of
-  // fetches accepted ahead of it keeps the draw's versions bound until the last
-  // of them, so that no update merges in place into a line still being read.
-  function bit done_draw(int id, longint tick, bit returns_pending);
+  // Returns 0 when the done is dropped. The draw's versions stay bound until
+  // every fetch accepted before the done has returned, on either port and of
+  // any draw, so that no update merges in place into a line still being read.
+  // The top may also wait for fetches accepted on the done's edge and up to
+  // hold_edges edges after it, so updates until done_settle cycles after
+  // those returns may find the versions either way.
+  function bit done_draw(int id, longint tick);
     draw_record d = in_flight[id];
-    if (trace)
-      $display("trace %0d: done %0d%s%s", tick, id, (d == null) ? " dropped" : "",
-               returns_pending ? " held" : "");
     if (d == null) begin
+      if (trace)
+        $display("trace %0d: done %0d dropped", tick, id);
       dropped++;
       return 0;
     end
     in_flight[id] = null;
-    if (returns_pending)
-      held[id] = d;
-    else
-      release_draw(d, tick);
+    d.done_tick = tick;
+    d.may_met_tick = -1;
+    for (int p = 0; p < 2; p++) begin
+      d.must[p] = accepted[p];
+      d.may[p] = accepted[p];
+    end
+    d.holding = returned[0] < d.must[0] || returned[1] < d.must[1];
+    if (trace)
+      $display("trace %0d: done %0d%s, %0d and %0d fetches out", tick, id, d.holding ? " held" : "",
+               accepted[0] - returned[0], accepted[1] - returned[1]);
+    release_draw(d, tick);
+    if (d.holding)
+      awaiting.push_back(d);
+    settling.push_back(d);
     return 1;
   endfunction
 
-  // The last return of a draw done ahead of its returns
-  function void returns_done(int id, longint tick);
-    if (held[id] == null)
-      return;
-    release_draw(held[id], tick);
-    held[id] = null;
+  function void fetch_accepted(int port, longint tick);
+    accepted[port]++;
+    foreach (settling[i])
+      if (tick - settling[i].done_tick <= hold_edges)
+        settling[i].may[port] = accepted[port];
   endfunction
 
+  // Held draws are released in done order, since their marks only grow
+  function void fetch_returned(int port, longint tick);
+    returned[port]++;
+    while (awaiting.size() > 0 && returned[0] >= awaiting[0].must[0] && returned[1] >= awaiting[0].must[1]) begin
+      draw_record d = awaiting.pop_front();
+      d.holding = 0;
+      if (trace)
+        $display("trace %0d: draw %0d released", tick, d.id);
+      for (int s = 0; s < 8; s++) begin
+        d.row[s].holders--;
+        if (d.row[s].holders == 0 && d.row[s].binders == 0 && !d.row[s].superseded) begin
+          release_tick[s] = tick;
+          released_by[s] = d;
+        end
+      end
+    end
+  endfunction
+
+  // Once a cycle, after the returns and transfers of the edge
+  function void step(longint tick);
+    while (settling.size() > 0) begin
+      draw_record d = settling[0];
+      if (tick - d.done_tick < hold_edges || d.holding || returned[0] < d.may[0] || returned[1] < d.may[1])
+        break;
+      d.may_met_tick = tick;
+      void'(settling.pop_front());
+    end
+  endfunction
+
+  function bit settling_slot(int slot, longint tick);
+    draw_record d = released_by[slot];
+    if (release_tick[slot] < 0)
+      return 0;
+    if (tick - release_tick[slot] <= done_settle)
+      return 1;
+    return d != null && (d.may_met_tick < 0 || tick - d.may_met_tick <= done_settle);
+  endfunction
+
+  // Binding counts fall at the done. A version that no draw binds any more
+  // retires at once if it is superseded, and otherwise stays bound for its
+  // slot while the done's fetches are held.
   function void release_draw(draw_record d, longint tick);
     for (int s = 0; s < 8; s++) begin
       number_record record = numbers[d.number[s]];
@@ -450,12 +522,16 @@ class cbr_ref;
       if (record.live == 0)
         record.released = tick;
       row.binders--;
+      if (d.holding)
+        row.holders++;
       if (row.binders == 0) begin
         if (row.superseded) begin
           retire(row);
           versions_in_use--;
-        end else
+        end else if (row.holders == 0) begin
           release_tick[s] = tick;
+          released_by[s] = d;
+        end
       end
     end
   endfunction

@@ -12,7 +12,7 @@ class cbr_random;
   bit [63:0] state = 64'h9e37_79b9_7f4a_7c15;
 
   function void seed(int value);
-    state ^= 64'(value) * 64'h2545_f491_4f6c_dd1d;
+    state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(value) * 64'h2545_f491_4f6c_dd1d);
     void'(next());
   endfunction
 
@@ -115,6 +115,7 @@ module cbr_tb;
   localparam int CASE_VERSIONS    = 24;
   localparam int TEST_MODELS      = 25;
   localparam int TEST_BUFFER      = 26;
+  localparam int CASE_MODELS      = 27;
 
   localparam int CLEAN_PATH   = 0;
   localparam int NEAR_MERGE   = 1;
@@ -219,6 +220,8 @@ module cbr_tb;
   // ==========================================================================
   string   test_name;
   int      seed = 0;
+  int      seed_list [$];
+  int      phases = 0;
   real     period_ns = 0;
   int      max_failures = 0;
   longint  watchdog_cycles = 0;
@@ -465,7 +468,7 @@ module cbr_tb;
     if (drw_bind_valid)
       take_bind();
     if (drw_done_valid) begin
-      if (model.done_draw(drw_done_id, tick, outstanding[drw_done_id] > 0))
+      if (model.done_draw(drw_done_id, tick))
         id_busy[drw_done_id]--;
       last_done_tick = tick;
     end
@@ -489,6 +492,7 @@ module cbr_tb;
     if (fetch_transfer[1])
       fetched[1] = fetch_queue1.pop_front();
     take_fetches(fetch_transfer, fetched);
+    model.step(tick);
 
     // Stalls
     upd_wait = (upd_valid && !upd_ready) ? upd_wait + 1 : 0;
@@ -604,6 +608,7 @@ module cbr_tb;
       bit      chained;
       if (!transfer[p])
         continue;
+      model.fetch_accepted(p, tick);
       partition = fetched[p].line % 4;
       competing = tick - last_transfer_tick[1-p][partition] <= CHAIN_WINDOW;
       if (transfer[1-p] && fetched[1-p].line % 4 == partition)
@@ -662,6 +667,7 @@ module cbr_tb;
     expect_t     e;
     int          latency;
     bit [511:0]  seen;
+    model.fetch_returned(p, tick);
     if ((p == 0 ? expect_queue0.size() : expect_queue1.size()) == 0) begin
       fail($sformatf("fch%0d return with no fetch waiting", p));
       return;
@@ -671,11 +677,8 @@ module cbr_tb;
     seen = fch_ret_data[p];
     if (model.trace)
       $display("trace %0d: return fch%0d draw %0d line %0d after %0d cycles", tick, p, e.draw, e.line, latency);
-    if (outstanding[e.draw] > 0) begin
+    if (outstanding[e.draw] > 0)
       outstanding[e.draw]--;
-      if (outstanding[e.draw] == 0)
-        model.returns_done(e.draw, tick);
-    end
 
     // Accepted before a done but read the map after it (nine edges before its return)
     if (e.tick < last_done_tick && tick - (CLEAN_LATENCY - 2) > last_done_tick)
@@ -2209,6 +2212,40 @@ module cbr_tb;
     check_status("after reallocation");
   endtask
 
+  // The last draw that binds a slot's version ends with none of its own
+  // fetches out, while fetches of another draw accepted before the done are
+  // still out. The slot stays bound until they have returned, so an update
+  // 1 to 24 cycles after the done may not merge in place before that, and
+  // must once eight cycles have passed after it. The next bind shows which
+  // way each update went.
+  task automatic case_done_with_other_fetches();
+    int other;
+    int last;
+    int check;
+    start_case("done while another draw's fetches are out");
+    for (int trial = 0; trial < 24; trial++) begin
+      open_draw(other);
+      push_update(6, 12, random_line(), partial_enables());
+      open_draw(last);
+
+      // Both ports on partition 0, so the fetches stay out longer
+      for (int k = 0; k < 6; k++) begin
+        push_fetch(0, other, random_below(8), 8 * k);
+        push_fetch(1, other, random_below(8), 8 * k + 4);
+      end
+      while (fetch_queue0.size() > 0 || fetch_queue1.size() > 0)
+        @(stepped);
+      push_done(last);
+      wait_cycles(1 + trial);
+      push_update(6, 12, random_line(), partial_enables());
+      wait_updates_taken();
+      open_draw(check);
+      close_draw(check);
+      close_draw(other);
+    end
+    check_status("after dones with another draw's fetches out");
+  endtask
+
   // Done right after a fetch that waits in a port, then its lines are reused
   task automatic case_done_with_fetch_waiting();
     int draw;
@@ -2564,6 +2601,10 @@ module cbr_tb;
     fetch_all(draw);
     close_draw(draw);
     check_status("end of the second review's cases");
+
+    // The list holds twelve runs at most, so the models' cases come here too
+    run_case(CASE_MODELS);
+    case_done_with_other_fetches();
   endtask
 
   // ==========================================================================
@@ -2752,19 +2793,28 @@ module cbr_tb;
   // ==========================================================================
   // Random traffic
   // ==========================================================================
+  // Each further seed of the list starts from a core reset, with the generator
+  // seeded afresh
   task automatic test_random();
-    int phases = 8;
     int length = 1500 * run_scale;
-    for (int phase = 0; phase < phases; phase++) begin
-      agent_randomize();
-      if (phase == 0)
-        agent_defaults();
-      agent_ring_percent = 2;
-      agent_on = 1;
-      wait_cycles(length);
+    foreach (seed_list[k]) begin
+      if (k > 0) begin
+        pulse_core_reset(16, 0);
+        settle_after_core_reset();
+        generator.seed(seed_list[k]);
+        start_case($sformatf("seed %0d", seed_list[k]));
+      end
+      for (int phase = 0; phase < phases; phase++) begin
+        agent_randomize();
+        if (phase == 0)
+          agent_defaults();
+        agent_ring_percent = 2;
+        agent_on = 1;
+        wait_cycles(length);
+      end
+      agent_finish();
+      check_status($sformatf("end of random traffic, seed %0d", seed_list[k]));
     end
-    agent_finish();
-    check_status("end of random traffic");
   endtask
 
   // ==========================================================================
@@ -3799,6 +3849,14 @@ module cbr_tb;
 
   initial begin
     forever begin
+      wait (case_request == CASE_MODELS);
+      test_models();
+      case_request = 0;
+    end
+  end
+
+  initial begin
+    forever begin
       wait (test_request == TEST_BUFFER);
       test_buffer();
       test_request = 0;
@@ -3811,8 +3869,24 @@ module cbr_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "directed";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
+    // A list of seeds, separated by commas
+    begin
+      string list;
+      int    value = 0;
+      if (!$value$plusargs("seed=%s", list))
+        list = "1";
+      for (int i = 0; i <= list.len(); i++)
+        if (i == list.len() || list[i] == ",") begin
+          seed_list.push_back(value);
+          value = 0;
+        end else if (list[i] >= "0" && list[i] <= "9")
+          value = 10 * value + (list[i] - "0");
+        else
+          fail($sformatf("seed list %s is not numbers separated by commas", list));
+      seed = seed_list[0];
+    end
+    if (!$value$plusargs("phases=%d", phases))
+      phases = 8;
     if (!$value$plusargs("max_failures=%d", max_failures))
       max_failures = 10;
     if (!$value$plusargs("scale=%d", run_scale))
@@ -3829,13 +3903,15 @@ module cbr_tb;
     end
     if (!$value$plusargs("done_settle=%d", model.done_settle))
       model.done_settle = 8;
+    if (!$value$plusargs("hold_edges=%d", model.hold_edges))
+      model.hold_edges = 3;
     // Watchdog, about three times the run's length
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
       case (test_name)
-        "workload", "churn", "races": watchdog_cycles = 15000;
-        "directed":                   watchdog_cycles = 30000;
+        "workload", "churn":          watchdog_cycles = 15000;
+        "directed", "races":          watchdog_cycles = 30000;
         "buffer":                     watchdog_cycles = 80000;
-        "random":                     watchdog_cycles = 45000;
+        "random":                     watchdog_cycles = 4000 * seed_list.size() * (phases + 2);
         "ecc":                        watchdog_cycles = 55000;
         "reset_core", "reset_both":   watchdog_cycles = 90000;
         default:                      watchdog_cycles = 150000;
