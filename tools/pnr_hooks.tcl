@@ -10,6 +10,11 @@ proc tool_settings {} {
   # added 40,815 buffers at global route and left an overflow of 64,940 tracks.
   set_signoff_parts -noise_cures 0
 
+  # Price of area against period, for a level whose core has room to spare
+  if {[info exists ::settings(area_per_period)]} {
+    set_opt_config -area_per_period $::settings(area_per_period) -close_reachable 1
+  }
+
   # Port buffers of a level that asks for them stay through every repair
   if {[info exists ::settings(keep_port_buffers)] && $::settings(keep_port_buffers)} {
     set_opt_config -keep_port_buffers 1
