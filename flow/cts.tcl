@@ -146,8 +146,11 @@ if {[info exists settings(partition_clock_delay)]} {
       set buffer [string map {. _} $name]_clock_delay_$count
       insert_buffer -buffer_cell [lindex $settings(clock_buffers) 0] -load_pins $pin \
         -location [list [ord::dbu_to_microns $px] $y] -buffer_name $buffer -net_name $buffer
-      [$iterm getNet] setSigType CLOCK
-      set_dont_touch [get_cells $buffer]
+      set net [$iterm getNet]
+      $net setSigType CLOCK
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} { set_dont_touch [get_cells [[$driver getInst] getName]] }
+      }
       estimate_parasitics -placement
       set added [expr {[get_property $pin arrival_max_rise] - $base}]
     }
