@@ -114,8 +114,7 @@ argument, and the Murphi models run by ``make model``.
        740.7 ps.
      - high
      - The raw entry goes to the partition, whose first stage corrects it and
-       makes the zero line for an invalid entry. The path stays within the
-       limit, at 10 edges and at 11 since the crossbar's return stage.
+       makes the zero line for an invalid entry. The path stays at 10 edges.
      - placed timing at SS of the map read stage and the partition input
        stage. The routed partition meets setup (run R6, +20.7 ps). The top's
        map read stage is not among its worst paths in run V3, but the top

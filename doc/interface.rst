@@ -128,10 +128,10 @@ A fetch may name only a version that a draw in flight has bound. It returns the
 line as it was at that draw's bind. A bound version is never modified, so every
 draw in flight that binds the version sees the same data. Returns on one port
 come in the order of its requests, exactly one for each transfer. Counting the
-transfer edge as edge 1, the return is registered at edge 11 when the fetch
+transfer edge as edge 1, the return is registered at edge 10 when the fetch
 meets no other fetch for its partition, no map write or retire read in its map
 bank and no merge slot in its lane, so
-``fchN_ret_valid`` is high in the cycle after edge 11. This is also the limit.
+``fchN_ret_valid`` is high in the cycle after edge 10. The limit is edge 11.
 When ``fchN_ret_err`` is 1 the data is undefined.
 
 2.5 Register ring

@@ -211,8 +211,8 @@ section 7.3, gives the exact slots.
 5. Fetch path
 =============
 
-The fetch path takes 11 edges from the request port to the return port without
-contention, which is the limit in the Gozo-CBR block implementation
+The fetch path takes 10 edges from the request port to the return port without
+contention, against the limit of 11 in the Gozo-CBR block implementation
 specification (Known risks). Edge ``n`` is the ``n``-th rising edge after the
 request is presented, and the table gives the logic in the cycle before each
 edge.
@@ -238,11 +238,9 @@ Edge  Captured                     Where           Logic before the edge
                                                    bypass
 8     line at the return pin       partition       lane return select
       register
-9     line at the return stage     strip or east   first half of the wire along
-      register                     column          the strip and the column
-10    line at the crossbar input   east column     second half of the wire
-      register
-11    line at the return port      east column,    crossbar select by port
+9     line at the crossbar input   east column     wire along the strip and
+      register                                     down the column
+10    line at the return port      east column,    crossbar select by port
       register                     at the pin
 ====  ===========================  ==============  =============================
 
@@ -723,9 +721,8 @@ select (190 ps), 50 ps of wire, and 77 ps of setup, uncertainty and derate, so
 557 ps against 740.7 ps. Edge 5 in the partition then holds the correction
 (280 ps), valid gating (45 ps), 50 ps of wire and the same 77 ps, or 452 ps,
 which leaves about 290 ps for the pin register's output and the lane select.
-The placed timing run at SS checks both stages and is recorded in runs/. The
-return stage at edge 9 takes the fetch path to 11 edges, so no edge of margin
-remains against the limit of 11.
+The placed timing run at SS checks both stages and is recorded in runs/. One
+edge of margin remains against the limit of 11.
 
 16.2 Port logic under 260 ps
 ----------------------------

@@ -73,7 +73,7 @@ module cbr_tb;
   localparam int BIND_LIMIT      = 4000;
   localparam int MERGE_WINDOW    = 64;
   localparam int CHAIN_WINDOW    = 12;
-  localparam int CLEAN_LATENCY   = 11;     // fetch edges without contention
+  localparam int CLEAN_LATENCY   = 10;     // fetch edges without contention
   localparam int LATENCY_LIMIT   = 11;
 
   localparam bit [15:0] REG_ID            = 16'h0C00;
@@ -680,7 +680,7 @@ module cbr_tb;
     if (outstanding[e.draw] > 0)
       outstanding[e.draw]--;
 
-    // Accepted before a done but read the map after it (nine edges before its return)
+    // Accepted before a done but read the map after it (eight edges before its return)
     if (e.tick < last_done_tick && tick - (CLEAN_LATENCY - 2) > last_done_tick)
       read_after_done++;
     fetch_returns++;
@@ -2476,7 +2476,7 @@ module cbr_tb;
   task automatic case_fetch_latency();
     int      draw;
     longint  checked;
-    start_case("R8 fetch path of eleven edges");
+    start_case("R8 fetch path of ten edges");
     open_draw(draw);
     wait_cycles(MERGE_WINDOW + 8);
     checked = clean_checked;

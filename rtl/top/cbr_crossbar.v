@@ -22,51 +22,13 @@ module cbr_crossbar (
   output reg         fch1_ret_err
 );
 
-  // Return stage, halfway along the return buses
-  // The buses cross the east column and the strips in more wire than one cycle
-  // allows, so each takes one register stage on the way. All four have the same
-  // latency, so the ports see the partitions' returns in the order they left.
-  reg  [3:0]   stage_valid;
-  reg  [3:0]   stage_port;
-  reg  [3:0]   stage_err;
-  wire [2047:0] stage_data;
-
-  genvar p;
-
-  generate
-    for (p = 0; p < 4; p = p + 1) begin : g_stage
-      wire        stage_clk;
-      reg  [511:0] data;
-
-      cbr_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (fr_valid[p]),
-        .scan_en   (scan_en),
-        .gated_clk (stage_clk)
-      );
-
-      always @(posedge stage_clk) begin
-        data <= fr_data[p*512 +: 512];
-      end
-
-      assign stage_data[p*512 +: 512] = data;
-    end
-  endgenerate
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      stage_valid <= 4'd0;
-    else
-      stage_valid <= fr_valid;
-    stage_port <= fr_port;
-    stage_err  <= fr_err;
-  end
-
   // Crossbar input registers
   reg [3:0]   in_valid;
   reg [3:0]   in_port;
   reg [3:0]   in_err;
   wire [511:0] in_data [0:3];
+
+  genvar p;
 
   generate
     for (p = 0; p < 4; p = p + 1) begin : g_input
@@ -75,13 +37,13 @@ module cbr_crossbar (
 
       cbr_clock_gate u_gate (
         .clk       (clk),
-        .enable    (stage_valid[p]),
+        .enable    (fr_valid[p]),
         .scan_en   (scan_en),
         .gated_clk (input_clk)
       );
 
       always @(posedge input_clk) begin
-        data <= stage_data[p*512 +: 512];
+        data <= fr_data[p*512 +: 512];
       end
 
       assign in_data[p] = data;
@@ -92,9 +54,9 @@ module cbr_crossbar (
     if (!rst_n)
       in_valid <= 4'd0;
     else
-      in_valid <= stage_valid;
-    in_port <= stage_port;
-    in_err  <= stage_err;
+      in_valid <= fr_valid;
+    in_port <= fr_port;
+    in_err  <= fr_err;
   end
 
   // Port selection, at most one partition per port in a cycle
