@@ -73,65 +73,17 @@ set settings(map_rows) {
 # fetch pins, so that the request and return registers stand at the pins, which leave
 # them 260 ps. The return buses of the partitions meet there. At 30 um wide its rows
 # were full, its leaf clock nets slow and global routing overflowed in it (run T-L).
-set settings(fetch_units) {u_fetch_port0.* u_fetch_port1.* u_crossbar.g_input* u_crossbar.in_* u_crossbar.fch*
-                           u_crossbar.u_port*}
+set settings(fetch_units) {u_fetch_port0.* u_fetch_port1.* u_crossbar.*}
 set settings(fetch_band)  40.0
 set settings(fetch_span)  {0.18 0.82}
-
-# Return stage
-# Each return bus runs from its partition's pin edge along a strip to the crossbar
-# band. Its stage registers, their clock gate and the valid, port and error bits go in
-# a box halfway along that path, so that each half of the wire gets one cycle.
-set settings(stage_box)   {48.0 36.0}
-
-proc pin_edge_center {inst pattern} {
-  set xs {}
-  set ys {}
-  foreach iterm [$inst getITerms] {
-    if {![string match $pattern [[$iterm getMTerm] getName]]} continue
-    set box [$iterm getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  if {![llength $xs]} { error "no pins $pattern on [$inst getName]" }
-  list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
-       [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
-
-proc literal {name} {
-  string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $name
-}
-
-proc stage_regions {core} {
-  global settings
-  lassign $core x0 y0 x1 y1
-  lassign $settings(stage_box) width height
-  set block [ord::get_db_block]
-  set band_x [expr {$x1 - $settings(fetch_band) / 2}]
-  set band_y [expr {($y0 + $y1) / 2}]
-  set regions {}
-  foreach part {0 1 2 3} {
-    set inst [$block findInst u_part$part]
-    lassign [pin_edge_center $inst {fr_data*}] pin_x pin_y
-    set strip_y [expr {$pin_y > $band_y ? $y1 - $settings(strip) / 2 : $y0 + $settings(strip) / 2}]
-    set half [expr {(abs($band_x - $pin_x) + abs($band_y - $strip_y)) / 2}]
-    set x [expr {min($pin_x + $half, $x1 - $width / 2)}]
-    set box_y0 [expr {max($y0, $strip_y - $height / 2)}]
-    set index [literal "\\\[$part\\\]"]
-    set members [list u_crossbar.g_stage${index}* u_crossbar.stage_*${index}*]
-    lappend regions [list stage$part [expr {$x - $width / 2}] $box_y0 [expr {$x + $width / 2}] \
-      [expr {$box_y0 + $height}] $members]
-  }
-  return $regions
-}
 
 proc level_regions {core} {
   global settings
   lassign $core x0 y0 x1 y1
   set span [expr {$y1 - $y0}]
   lassign $settings(fetch_span) low high
-  concat [list [list fetch [expr {$x1 - $settings(fetch_band)}] [expr {$y0 + $low * $span}] $x1 \
-                     [expr {$y0 + $high * $span}] $settings(fetch_units)]] [stage_regions $core]
+  list [list fetch [expr {$x1 - $settings(fetch_band)}] [expr {$y0 + $low * $span}] $x1 [expr {$y0 + $high * $span}] \
+                   $settings(fetch_units)]
 }
 
 # Outer corners of the strips
@@ -237,8 +189,9 @@ set settings(clock_skew)       30
 set settings(clock_tree_skew)  70
 
 # Partition clocks later than the balance, in ps. On T-X3 the update data into u_part1
-# and u_part3 missed setup by 24 and 25 ps, while every other path out of these two
-# partitions had 77 ps or more (their return buses are now staged). The west
+# and u_part3 missed setup by 24 and 25 ps at sign-off. The other paths out of u_part3
+# had 114 ps or more, and those out of u_part1 77 ps or more but for its return bus
+# (-39 ps), which read +11 ps at global route in run T-Y with the delay. The west
 # partitions' inputs missed too (u_part0 -16 ps, u_part2 -43 ps), but their outputs had
 # too little to give (scan_out of u_part0 +17 ps, lane busy of u_part2 -14 ps).
 set settings(partition_clock_delay) {u_part1 35 u_part3 40}
@@ -251,6 +204,14 @@ set settings(routed_hold_margin) 4
 
 # Slew and capacitance margin, in percent, of the design-rule repair on the final wires
 set settings(routed_slew_margin) 10
+
+# Price of area against period in every repair. With the tool's default the placement
+# repair took a miss of over a tenth of the period for out of reach and gave up early,
+# with 86,642 um2 of rows free, 5 times the area of the top's cells. At 30 the placed
+# top met setup (+6.1 ps, was -8.7 ps on T-X3), and global route read -70.4 ps, TNS
+# -7,920 ps and no overflow (was -178.8 ps, -121,825 ps and 5 tracks); 20 gave -80.8
+# ps, -15,700 ps and 2 tracks (runs/top-stage.rst).
+set settings(area_per_period) 30
 
 # Port buffers stay through every repair. On T-X3 the clock tree stage's hold repair
 # replaced the buffers of fch0_req_valid and fch1_req_valid, and the setup repair at
