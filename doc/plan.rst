@@ -96,6 +96,14 @@ its ``clk`` pin. The top builds its tree to the partitions' measured insertion
 delay, so the registers on both sides of every channel see the same clock
 arrival. The insertion delays and skews are recorded in runs/.
 
+The clock slew target of 60 ps at the slow corner applies to the clock pins of
+registers, clock gates and SRAMs, where the slew sets the clock-to-output and
+setup times that the timing budgets count. Inside the tree, buffer inputs may
+reach a slower edge (86.1 ps at one tree pin of the partition, run R9), which
+only adds to the insertion delay that the tree balances. There they are held to
+the library limit of 320 ps, which the sign-off electrical check reads at every
+pin. The constraints set no limit on clock paths.
+
 3. Memories
 ===========
 
