@@ -65,13 +65,14 @@ eco-race: $(ECO_BUILD)/sources.done
 # ----------------------------------------------------------------------------
 # Bench runs
 # ----------------------------------------------------------------------------
-# Every run that the ECO's design file lists, in the simulator, from the patched copy
+# Every run that the ECO's design file lists, and the free race alone, in the
+# simulator, from the patched copy
 ECO_DESIGN := eco/cbr_part_eco.json
 eco_runs    = $(shell python3 -c 'import json; print("\n".join(r.replace(" ", ",") for r in json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))')
 
 eco-bench: $(ECO_BUILD)/sources.done
 	@mkdir -p $(ECO_BUILD)/bench
-	@status=0; index=0; for run in $(eco_runs); do \
+	@status=0; index=0; for run in $(eco_runs) +test=free_race; do \
 	  index=$$((index + 1)); args=$$(echo $$run | tr ',' ' '); \
 	  $(call simulate,$(ECO_BUILD)/tb/cbr_tb.f,cbr_tb,1) $$args > $(ECO_BUILD)/bench/run_$$index.log 2>&1 || status=1; \
 	  echo "$$args: $$(grep -h '^BENCH' $(ECO_BUILD)/bench/run_$$index.log | tail -1)"; \

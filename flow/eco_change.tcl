@@ -64,6 +64,12 @@ proc is_fill {inst} {
 # ----------------------------------------------------------------------------
 # Nets of the patch
 # ----------------------------------------------------------------------------
+# Brackets in a register's name are escaped in the database, as the netlist reader
+# stores them, so that the parasitics and the netlist name the new registers alike.
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 # A port's logic hangs behind its input buffer, so the port's own load stays as it
 # was. A register's or macro's pin keeps its net.
 proc patch_net {reference} {
@@ -87,7 +93,7 @@ proc patch_net {reference} {
       return $net
     }
     pin {
-      set inst [$block findInst $name]
+      set inst [$block findInst [db_name $name]]
       if {$inst eq "NULL"} { error "ECO: no cell $name in the database" }
       set iterm [$inst findITerm $pin]
       set net [$iterm getNet]
@@ -112,7 +118,7 @@ set registers {}
 foreach entry $eco_registers {
   lassign $entry name master output anchor
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $master -> size vt]} { error "ECO: $name is a $master" }
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] [db_name $name]]
   [$inst findITerm QN] connect [patch_net $output]
   [$inst findITerm SE] connect $enable
   lappend registers $inst
@@ -120,7 +126,7 @@ foreach entry $eco_registers {
 }
 
 # Clock leaf
-set anchor [$block findInst [lindex [array names anchors] 0]]
+set anchor [$block findInst [db_name [lindex [array names anchors] 0]]]
 set leaf_net [[$anchor findITerm CLK] getNet]
 set leaf [lindex [lmap iterm [$leaf_net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""} }] 0]
 if {[llength [array names anchors]] != 1 || $leaf eq ""} { error "ECO: the new registers need one clock leaf" }
@@ -186,7 +192,7 @@ foreach entry $eco_cells {
 }
 foreach entry $eco_ends {
   lassign $entry name pin reference
-  set inst [$block findInst $name]
+  set inst [$block findInst [db_name $name]]
   if {$inst eq "NULL"} { error "ECO: no register $name" }
   set iterm [$inst findITerm $pin]
   $iterm disconnect
