@@ -42,9 +42,9 @@
     "plusargs": [
       "+test=directed",
       "+test=races",
-      "+test=random +seed=36,1,14 +phases=4",
-      "+test=random +seed=49,2 +phases=4 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=random +seed=98,3 +phases=4 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=random +seed=7,1,14 +phases=4",
+      "+test=random +seed=43,2 +phases=4 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=random +seed=94,3 +phases=4 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=ecc",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+6",
