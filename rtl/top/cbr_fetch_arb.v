@@ -125,13 +125,21 @@ module cbr_fetch_arb (
   // Assertions
   // ==========================================================================
 `ifndef SYNTHESIS
-  // Checks start with the first reset
-  reg checked;
+  // Checks start once the reset has been low for eight edges. From a random
+  // start the reset copies can read low for a few edges before the pin's
+  // reset reaches them, while other registers still hold random values.
+  reg       checked;
+  reg [3:0] low_edges;
 
   initial checked = 1'b0;
+  initial low_edges = 4'd0;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (rst_n !== 1'b0)
+      low_edges <= 4'd0;
+    else if (low_edges != 4'd8)
+      low_edges <= low_edges + 4'd1;
+    if (low_edges == 4'd8)
       checked <= 1'b1;
   end
 
