@@ -179,6 +179,19 @@ out the following.
 * Error codes, poison and resets.
 * The free-line pool's credit handshake. A freed line reaches the pool one
   cycle after the bitmap.
+* The lane scheduler's offered read, its expected-fetch slots and its limit of
+  seven waiting cycles (the interface specification, section 7.3). The model
+  reserves the slot of every merge read and write ahead of time, as the lane
+  did before the scheduler change, so a fetch never takes a merge's read slot
+  and never finds a merge whose source read is still to come. In the design a
+  fetch can find such a merge, and the buffer lays the merge over the
+  fetch's storage read. Modelling it needs a waiting count for each buffer
+  entry, a free choice of the offered slot and that overlay on the fetch
+  path. The pipeline model already takes 187 s of its 300 s limit, so the
+  rule was left out. The scheduler changes when a merge reads its source,
+  and the lane still writes in arrival order. ``test=buffer`` covers a fetch
+  that finds a merge before its source read, and the shuffled window of
+  ``test=churn`` two merges a cycle apart in one lane.
 * A stale read that misses two updates, since the data is one bit.
 
 4. Rule switches
@@ -314,7 +327,7 @@ specification and are kept in the checked models.
   that merge in the write-combining buffer. The decision is that a slot's
   bound flag stays set until every fetch accepted before the done has
   returned, so such an update takes a new version. The plan's rule 7 and the
-  interface specification, section 4, must state this. The retire fence S1
+  interface specification, sections 3.2 and 4, state this. The retire fence S1
   stays, because it covers superseded versions.
 * M2 (high). An update to line 0 in V0, a begin of draw 0, an update to line 8
   that creates V2 with line 0's increment pending, a begin of draw 1, and an
