@@ -15,9 +15,11 @@ set_thread_count 4
 source flow/settings/$level.tcl
 
 # Steps of the tool's own, if the make include names a file of them: tool_settings
-# once a design is loaded, tool_clock_repair on the global routes
+# once a design is loaded, tool_clock_repair on the global routes, tool_routed_repair
+# on the final wires
 proc tool_settings {} {}
 proc tool_clock_repair {slew skew} {}
+proc tool_routed_repair {hold_margin bottom top seed drc_file} {}
 if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
   source $::env(FLOW_TOOL_HOOKS)
 }

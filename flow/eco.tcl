@@ -15,7 +15,11 @@ set drc_file $build_dir/reports/9_eco_drc.rpt
 # ----------------------------------------------------------------------------
 # Leaf nets whose driver is already the strongest can still reach a far clock gate
 # with a slow edge, as in the channels between the partitions. The pins over the
-# limit on each such net get a buffer of their own beside them.
+# limit on each such net get a buffer of their own beside them, fed from the net
+# that feeds the leaf buffer, so that their clock passes as many buffers as before.
+# Behind the leaf buffer instead, two rounds of it put 93 ps on a map bank's buffer
+# gate, whose pin was 4 ps over the limit, and a slot gate's enable missed setup by
+# 35 ps (run T-Y12).
 proc repair_far_clock_pins {round} {
   global settings
   set far {}
@@ -38,9 +42,25 @@ proc repair_far_clock_pins {round} {
     incr count
     insert_buffer -buffer_cell [lindex $settings(clock_buffers) end-1] -load_pins $pins \
       -location $location -buffer_name clock_eco_${round}_$count -net_name clock_eco_${round}_$count
-    [[lindex $iterms 0] getNet] setSigType CLOCK
-    puts [format "ECO: %d clock pins of %s over %.0f ps get a buffer at (%.1f, %.1f)" [llength $iterms] $name \
-      $settings(clock_slew) {*}$location]
+    set net [[lindex $iterms 0] getNet]
+    $net setSigType CLOCK
+    set level "behind"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set input [[$driver getInst] findITerm A]
+      set leaf ""
+      foreach other [[$input getNet] getITerms] {
+        if {[$other isOutputSignal]} { set leaf [$other getInst] }
+      }
+      if {$leaf eq "" || ![regexp {^BUF} [[$leaf getMaster] getName]]} continue
+      set feed [[$leaf findITerm A] getNet]
+      if {$feed eq "NULL"} continue
+      $input disconnect
+      $input connect $feed
+      set level "beside"
+    }
+    puts [format "ECO: %d clock pins of %s over %.0f ps get a buffer %s its leaf buffer at (%.1f, %.1f)" \
+      [llength $iterms] $name $settings(clock_slew) $level {*}$location]
   }
 }
 
