@@ -24,9 +24,12 @@ $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 # stopping there.
 CI_OVERFLOW_LIMIT  ?= 100
 
+FINAL_FIGURES = setup,hold,violations,clock_slew,port_buffers
+
 $(addprefix ci-gate-,$(LEVELS)): ci-gate-%:
 	python3 scripts/stage_gate.py --figures=overflow $* 8_global_route $(BUILD)/$*/reports/8_global_route.rpt signoff/pending; \
-	global=$$?; python3 scripts/stage_gate.py $* 10_final $(BUILD)/$*/reports/10_final.rpt signoff/pending; \
+	global=$$?; python3 scripts/stage_gate.py --figures=$(FINAL_FIGURES) $* 10_final $(BUILD)/$*/reports/10_final.rpt \
+	  signoff/pending; \
 	final=$$?; test $$global -eq 0 -a $$final -eq 0
 
 # Routed levels: legal macros, connected supplies and fully routed nets, by the
@@ -41,11 +44,16 @@ $(addprefix ci-routed-,$(LEVELS)): ci-routed-%:
 	signoff run signoff/$*.toml --only $(CI_ROUTED_CHECKS_$*) -j $(CI_JOBS) --out $(CI_OUT)/routed_$* \
 	  > $(CI_OUT)/routed_$*.log 2>&1; status=$$?; cat $(CI_OUT)/routed_$*.log; exit $$status
 
-# The gate must fail a report with negative slack and overflow
+# The gate must fail a report with negative slack and overflow, and a final report
+# whose only miss is a port without a buffer
 ci-gate-case:
+	@mkdir -p $(CI_OUT)
 	python3 scripts/stage_gate.py cbr_top 8_global_route tests/cases/bad_stage.rpt /dev/null \
 	  && { echo "stage_gate passed a failing report"; exit 1; } || true
-	@echo "stage_gate failed the bad report, as it must"
+	python3 scripts/stage_gate.py --figures=$(FINAL_FIGURES) cbr_top 10_final tests/cases/bad_ports.rpt /dev/null \
+	  | tee $(CI_OUT)/bad_ports.log; grep -q "^FAIL  flow/cbr_top/10_final/port_buffers" $(CI_OUT)/bad_ports.log \
+	  || { echo "stage_gate passed a port without a buffer"; exit 1; }
+	@echo "stage_gate failed the bad reports, as it must"
 
 # An equivalence check that fails or ends undecided fails CI, unless signoff/pending
 # lists it under equivalence/LEVEL with its reason. A listed check that passes fails too,

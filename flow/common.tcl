@@ -270,6 +270,32 @@ proc connect_supplies {} {
   global_connect
 }
 
+# Ports whose net reaches logic without a buffer of its own: an input whose loads are
+# not all buffers, or an output whose driver is not a buffer. Clock inputs, unused
+# ports and constant outputs are left out.
+proc unbuffered_ports {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set loads {}
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers $iterm } else { lappend loads $iterm }
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {![llength $loads]} continue
+      if {[llength [lsearch -all -inline -not -regexp [lmap iterm $loads { [[$iterm getInst] getMaster] getName }] {^BUF}]]} {
+        lappend names [$bterm getName]
+      }
+    } elseif {[llength $drivers]} {
+      set master [[[lindex $drivers 0] getInst] getMaster]
+      if {![regexp {^(BUF|TIE)} [$master getName]] && ![$master isBlock]} { lappend names [$bterm getName] }
+    }
+  }
+  return $names
+}
+
 # Markers in a report of the router's checker
 proc count_markers {file} {
   if {![file exists $file]} { return 0 }

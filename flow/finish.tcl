@@ -21,6 +21,8 @@ write_verilog $build_dir/10_final.v
 # Parasitics and reports
 # ----------------------------------------------------------------------------
 extract_wires
+set unbuffered [unbuffered_ports]
+if {[llength $unbuffered]} { puts "Ports without a buffer: $unbuffered" }
 report_stage 10_final [dict merge \
   [dict create "router violations" [count_markers $build_dir/reports/${routed}_drc.rpt]] \
-  [clock_figures $settings(clock_slew)]]
+  [clock_figures $settings(clock_slew)] [dict create "unbuffered ports" [llength $unbuffered]]]

@@ -6,9 +6,9 @@
 
 Reads the summary line that the flow appends to each stage report and fails on
 negative setup or hold slack at any loaded corner, global-route overflow, router
-violations or an unreached clock slew limit, unless signoff/pending lists the
-miss under the key flow/LEVEL/STAGE/FIGURE (setup, hold, overflow, violations,
-clock_slew). A pending row whose miss has gone fails too, so the list stays
+violations, an unreached clock slew limit or ports without a buffer, unless
+signoff/pending lists the miss under the key flow/LEVEL/STAGE/FIGURE (setup,
+hold, overflow, violations, clock_slew, port_buffers). A pending row whose miss has gone fails too, so the list stays
 current. A report without its summary line fails. With --figures the gate
 judges only the named figures, and each must stand in the summary line.
 """
@@ -64,12 +64,17 @@ def misses(summary):
     if slew and int(slew.group(2)) > 0:
         found["clock_slew"] = [f"{slew.group(1)} ps, {slew.group(2)} pins over the limit"]
 
+    ports = re.search(r"unbuffered ports (\d+)", summary)
+    if ports and int(ports.group(1)) > 0:
+        found["port_buffers"] = [f"{ports.group(1)} ports without a buffer"]
+
     return found
 
 
-ALL_FIGURES = ("setup", "hold", "overflow", "violations", "clock_slew")
+ALL_FIGURES = ("setup", "hold", "overflow", "violations", "clock_slew", "port_buffers")
 SUMMARY_WORDS = {"setup": "setup WNS", "hold": "hold WNS", "overflow": "overflow ",
-                 "violations": "violations ", "clock_slew": "clock slew "}
+                 "violations": "violations ", "clock_slew": "clock slew ",
+                 "port_buffers": "unbuffered ports "}
 
 
 def main():
