@@ -123,7 +123,11 @@ edge.
 * The partition's count stage, free bitmap and grants to a three-line pool.
 * One lane with slot reservations four cycles ahead, a three-entry
   write-combining buffer with chained merges, and the fetch path from map read
-  to storage read over three cycles with the buffer bypass.
+  to storage read over three cycles with the buffer bypass. Merge writes are
+  reserved, and a merge that waits for its source offers its read in the first
+  slot that no reservation and no fetch's storage read takes, as the lane
+  scheduler does. A fetch that finds a merge before its source read sees the
+  merge laid over the source line as stored.
 * The done fences. At a done the map fence counts the fetches still in the
   skid and the return fence every fetch in flight, and each passes one fetch
   as it reads the map or its line. Retires wait while the map fence is open.
@@ -179,19 +183,21 @@ out the following.
 * Error codes, poison and resets.
 * The free-line pool's credit handshake. A freed line reaches the pool one
   cycle after the bitmap.
-* The lane scheduler's offered read, its expected-fetch slots and its limit of
-  seven waiting cycles (the interface specification, section 7.3). The model
-  reserves the slot of every merge read and write ahead of time, as the lane
-  did before the scheduler change, so a fetch never takes a merge's read slot
-  and never finds a merge whose source read is still to come. In the design a
-  fetch can find such a merge, and the buffer lays the merge over the
-  fetch's storage read. Modelling it needs a waiting count for each buffer
-  entry, a free choice of the offered slot and that overlay on the fetch
-  path. The pipeline model already takes 187 s of its 300 s limit, so the
-  rule was left out. The scheduler changes when a merge reads its source,
-  and the lane still writes in arrival order. ``test=buffer`` covers a fetch
-  that finds a merge before its source read, and the shuffled window of
-  ``test=churn`` two merges a cycle apart in one lane.
+* The lane scheduler's other conditions on an offered read (a free write slot
+  five edges later, after the previous write, with no fetch expected there),
+  its expected-fetch slots for writes and its limit of seven waiting cycles
+  (the interface specification, section 7.3). The model offers a waiting read
+  in the first free slot, and a run's fetches are bounded, so no read waits
+  long. In the checked configuration a fetch therefore never finds a merge
+  whose source read is still to come, and the overlay is not reached. A run
+  that let the lane put off each open offer as a free choice reached it (an
+  overlay planted without the merge's update failed at 1,200,304 states), but
+  did not finish within the 300 s limit, after about 3.6 million states in
+  the first 122 s. With a budget of two put-off offers a run, the search took
+  about 5.1 million states in 164 s and the liveness pass did not finish
+  within the limit. ``test=buffer`` covers a fetch that finds a merge before
+  its source read, and the shuffled window of ``test=churn`` two merges a
+  cycle apart in one lane.
 * A stale read that misses two updates, since the data is one bit.
 
 4. Rule switches
@@ -228,6 +234,9 @@ Switch              Rule                                                   Model
 ``DONE_EARLY``      not a rule. 1 lets a done follow its draw's last       pipeline
                     request as after the ECO, 0 holds it until the
                     draw's returns as before the ECO.
+``OFFERED_READ``    not a rule. 1 offers a merge read in a free lane       pipeline
+                    slot as the lane scheduler does, 0 reserves every
+                    merge read ahead as before the scheduler change.
 ==================  =====================================================  ==========
 
 A run with a switch set is made with, for example,
@@ -245,19 +254,26 @@ The results below are from ``make model`` with rumur v2025.02.02, its C
 compiled with ``-O2 -mcx16``, on two checker threads. Each run must finish
 within 300 s, and ``make model`` fails on an error or on a run that does not
 finish. The configuration before the ECO was run once in the same way with
-``MODEL_SET="DONE_EARLY=0 FREE_HOLD=0"``.
+``MODEL_SET="DONE_EARLY=0 FREE_HOLD=0"``. The pipeline model with the offered
+read was checked at 20:07 UTC (``make -f model/model.mk MODELS=cbr_pipeline``
+into a build folder of its own), and again at 20:27 UTC with
+``MODEL_SET="OFFERED_READ=0"``, which gives the state count of the model
+before the offered read. The message model did not change and was not run
+again. The row before the ECO is from the pipeline model before the offered
+read and was not run again.
 
 ================  ========================  ==========  =======  ==========
 Model             Configuration             States      Time     Result
 ================  ========================  ==========  =======  ==========
 ``cbr_messages``  all rules                 4,698,856   168 s    no error
-``cbr_pipeline``  all rules, after the ECO  2,308,819   187 s    no error
+``cbr_pipeline``  all rules, after the ECO  2,346,188   169 s    no error
+``cbr_pipeline``  reads reserved ahead      2,308,819   170 s    no error
 ``cbr_pipeline``  before the ECO            1,548,713   116 s    no error
 ================  ========================  ==========  =======  ==========
 
-The pipeline's time includes about 107 s of the liveness pass, which runs on
-one thread after the 80 s search. The machine was shared with other jobs during
-these runs. The earlier pipeline model, with four updates a run, was stopped
+The pipeline's time includes the liveness pass, which runs on one thread after
+the search (about 107 s after an 80 s search before the offered read). The
+machine was shared with other jobs during these runs. The earlier pipeline model, with four updates a run, was stopped
 after 15 minutes at about 21 million states with its queue still growing.
 
 5.2 Runs with one rule removed

@@ -30,9 +30,13 @@ const
   REQUESTS:       3;
 
 -- DONE_EARLY 1 lets a done follow its draw's last request, as after the ECO,
--- and 0 holds it until the draw's returns. The other switches are rules, all
--- 1 in the checked configuration, and each 0 removes one rule.
+-- and 0 holds it until the draw's returns. OFFERED_READ 1 lets a merge read
+-- its source in the first lane slot that no fetch and no reservation takes,
+-- as the lane scheduler offers it, and 0 reserves every merge read ahead as
+-- before the scheduler change. The other switches are rules, all 1 in the
+-- checked configuration, and each 0 removes one rule.
   DONE_EARLY:     1;
+  OFFERED_READ:   1;
   WHOLE_WORD:     1;
   FREE_HOLD:      1;
   DONE_FENCE:     1;
@@ -310,10 +314,10 @@ begin
   k := 0;
   for i: 0..BUFFER-1 do
     if i < bufferSize then
-      if buffer[i].state = B_READ then
-        k := k + 2;
-      else
+      if buffer[i].state != B_READ then
         k := k + 1;
+      elsif OFFERED_READ = 0 then
+        k := k + 2;
       end;
     end;
   end;
@@ -436,6 +440,31 @@ end;
 -- Partition storage read, lane slot, merge entry, counts and grants
 -- ----------------------------------------------------------------------------
 
+-- Line that a fetch sees in buffer entry k. An entry whose source read is
+-- still to come is laid over its root's source line as stored, one update
+-- for each merge of the chain.
+function Overlay(k: 0..BUFFER-1): Data;
+var
+  i: 0..BUFFER;
+  steps: 0..BUFFER;
+begin
+  i := k;
+  steps := 0;
+  for j: 0..BUFFER-1 do
+    if buffer[i].state = B_CHAIN then
+      i := Youngest(buffer[i].source, i);
+      assert i < BUFFER "chained merge lost its source";
+      steps := steps + 1;
+    end;
+  end;
+  if buffer[i].state = B_WRITE then
+    return (buffer[i].data + steps) % DATA;
+  end;
+  assert !isundefined(sram[buffer[i].source])
+         "fetch lays a merge over a source that was never written";
+  return (sram[buffer[i].source] + 1 + steps) % DATA;
+end;
+
 procedure StorageRead(fetch: Fetch);
 var
   value: Data;
@@ -446,9 +475,11 @@ begin
     assert !Idle(fetch.entry.line) "fetch reads a freed storage line";
     k := Youngest(fetch.entry.line, BUFFER);
     if k < BUFFER then
-      assert buffer[k].state = B_WRITE
-             "fetch meets a buffer entry before its merge";
-      value := buffer[k].data;
+      if OFFERED_READ = 0 then
+        assert buffer[k].state = B_WRITE
+               "fetch meets a buffer entry before its merge";
+      end;
+      value := Overlay(k);
     else
       assert !isundefined(sram[fetch.entry.line])
              "fetch reads a line before its merge is held";
@@ -462,6 +493,25 @@ begin
   assert fetch.seq = taken[fetch.port] "return out of request order";
   assert value = fetch.expect "fetch returns data other than at its bind";
   taken[fetch.port] := (taken[fetch.port] + 1) % 2;
+end;
+
+-- The oldest merge that waits for its source reads it in a free lane slot
+procedure OfferedRead();
+var k: 0..BUFFER;
+begin
+  k := BUFFER;
+  for i := BUFFER-1 to 0 by -1 do
+    if i < bufferSize then
+      if buffer[i].state = B_READ then
+        k := i;
+      end;
+    end;
+  end;
+  if k < BUFFER then
+    buffer[k].data := (sram[buffer[k].source] + 1) % DATA;
+    buffer[k].state := B_WRITE;
+    undefine buffer[k].source;
+  end;
 end;
 
 procedure LaneSlot();
@@ -861,9 +911,11 @@ begin
     PassReturnFence();
   end;
 
-  -- lane slot, merge entry, reservation four cycles ahead
+  -- lane slot, offered read, merge entry, reservation four cycles ahead
   if reserve[0] then
     LaneSlot();
+  elsif OFFERED_READ = 1 & !(f3.valid & f3.entry.valid) then
+    OfferedRead();
   end;
   if mqPin.valid then
     MergeEntry();
