@@ -146,8 +146,8 @@ argument, and the Murphi models run by ``make model``.
      - high
      - A retire starts only after every fetch accepted before the done has read
        the map (rule 7).
-     - ``test=directed`` (done right after the last request, with the fetch
-       held in the skid), ``cbr_messages``
+     - ``test=races`` (done right after the last request, with the fetch held
+       in the skid, and the protocol models' case S1), ``cbr_messages``
    * - S2
      - A new version's increments are still being sent when an update replaces
        one of its inherited lines. The decrement for that line goes out before
@@ -157,7 +157,8 @@ argument, and the Murphi models run by ``make model``.
      - Each slot keeps a mask of pending increments. An update that replaces a
        line whose increment is pending cancels the increment and sends no
        decrement (rule 5).
-     - ``test=churn``, ``cbr_pipeline``
+     - ``test=races`` (lines replaced before their increments go out),
+       ``test=churn``, ``cbr_pipeline``
    * - S3
      - A version becomes bound while some of its 16 map words still wait for
        idle bank cycles. The next update takes a new version in the same slot
@@ -167,7 +168,7 @@ argument, and the Murphi models run by ``make model``.
      - An update that needs a new version waits until all 16 map words of the
        present version are written, and the background writes have a bounded
        wait (rule 1).
-     - ``test=directed`` (begin and update on one slot while fetches hold the
+     - ``test=races`` (begin and update on one slot while fetches hold the
        banks), ``test=churn``, ``cbr_pipeline``
    * - S4
      - A poisoned word was written with a fixed check pattern. For some data
