@@ -32,9 +32,9 @@ proc tool_clock_repair {slew skew} {
 # Repair on the final wires. Each round repairs setup, hold and the slew and load
 # limits on extracted wires, routes the changed nets and is undone if it lost. On the
 # top's routed repair of run T-Y12 it took the failing ends from 141 to 5.
-proc tool_routed_repair {hold_margin bottom top seed drc_file} {
+proc tool_routed_repair {setup_margin hold_margin bottom top seed drc_file} {
   global platform
-  repair_routed_timing -hold_margin $hold_margin -all_gains \
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -all_gains \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $seed -output_drc $drc_file]
 }
