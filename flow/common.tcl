@@ -19,7 +19,7 @@ source flow/settings/$level.tcl
 # on the final wires
 proc tool_settings {} {}
 proc tool_clock_repair {slew skew} {}
-proc tool_routed_repair {hold_margin bottom top seed drc_file} {}
+proc tool_routed_repair {setup_margin hold_margin bottom top seed drc_file} {}
 if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
   source $::env(FLOW_TOOL_HOOKS)
 }

@@ -62,7 +62,8 @@ set violations [reroute_markers 3]
 # T-X3's repair had left 5 pins over the slew limit at sign-off, and one more round of
 # it alone here put a slew buffer on a return bus and lost 46 ps (runs/top-stage.rst).
 remove_fillers
-tool_routed_repair $settings(routed_hold_margin) $bottom $top $settings(route_seed) $drc_file
+tool_routed_repair $settings(routed_setup_margin) $settings(routed_hold_margin) $bottom $top $settings(route_seed) \
+  $drc_file
 set violations [reroute_markers 2]
 filler_placement [lsearch -all -inline -not $settings(fill_cells) DECAP*]
 connect_supplies

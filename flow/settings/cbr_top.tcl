@@ -202,8 +202,10 @@ set settings(hold_margin)      5
 # repairing to no margin, read +0.2 ps.
 set settings(routed_hold_margin) 4
 
-# Slew and capacitance margin, in percent, of the design-rule repair on the final wires
-set settings(routed_slew_margin) 10
+# Setup margin of the repair on the final wires. Sign-off read the partition's update
+# inputs and the fetch request inputs 10 to 15 ps worse than the flow's own timing of
+# the same database (run T-Y12R).
+set settings(routed_setup_margin) 20
 
 # Price of area against period in every repair. With the tool's default the placement
 # repair took a miss of over a tenth of the period for out of reach and gave up early,
