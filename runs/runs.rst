@@ -59,4 +59,19 @@ T-X       top        top-corners      detail route   -119.8    -31,155     3.0  
 T-X1      top        top-corners      routed repair  -40.3     -2,462      0.2     5         130    153,035  131,968
 T-X2      top        top-corners      routed repair  -81.8     -9,167      -0.7    5         3,081  153,035  131,968
 T-X3      top        top-corners      final          -43.1     -8,186      0.2     5         0      153,035  131,968
+T-Y0      top        top-stage        global route   -463.1    -289,970    -116.7  181       -      153,938  137,999
+T-Y1      top        top-stage        global route   -229.9    -412,430    -6.1    7         -      153,554  134,271
+T-Y2      top        top-stage        global route   -205.7    -184,831    -63.1   6         -      153,423  132,670
+T-Y4      top        top-stage        global route   -116.3    -73,378     -23.9   1         -      152,964  130,187
+T-Y5      top        top-stage        global route   -178.8    -121,825    2.4     5         -      152,980  131,256
+T-Y6      top        top-stage        global route   -435.5    -1,402,577  -178.5  58        -      154,016  139,816
+T-Y7      top        top-stage        global route   -357.3    -892,113    -203.5  637       -      155,715  150,406
+T-Y8      top        top-stage        detail place   -163.6    -13,880     23.2    -         -      150,428  103,335
+T-Y9      top        top-stage        global route   -80.8     -15,700     -7.7    2         -      153,315  126,179
+T-Y10     top        top-stage        detail place   -120.2    -466        24.4    -         -      150,489  103,262
+T-Y11     top        top-stage        global route   -113.3    -47,872     -89.7   5         -      153,535  128,432
+T-Y12     top        top-stage        final          -46.8     -1,154      1.7     0         0      153,827  130,933
+T-Y12R    top        top-stage        final          -1.3      -1.3        1.6     0         0      153,839  130,957
+T-Y12M    top        top-stage        final          -1.1      -1.5        1.4     0         0      153,900  131,335
+T-Y13     top        top-stage        final          -1.1      -1.5        1.4     0         0      153,900  131,335
 ========  =========  ===============  =============  ========  ==========  ======  ========  =====  =======  =======

@@ -1,0 +1,128 @@
+==============================================================================
+Top return stage, port buffers and the price of area
+==============================================================================
+
+1. Starting point
+=================
+
+The sign-off timing of T-X3 missed setup by 39 ps on 432 ends. Most of them were
+return data from ``u_part0`` and ``u_part1`` into the crossbar's input registers,
+after 384 ps of partition clock-to-output and 495 ps of wire and repeaters across
+the east column. The next classes were update data into ``u_part3`` and
+``u_part1`` (-25 ps and -24 ps, about 350 ends), the crossbar's return registers
+to the fetch return ports (-18 ps), and the count queue's read lines into
+``u_part2`` (-43 ps, 7 ends). These figures come from a timing session of the top
+alone on T-X3's final netlist and parasitics.
+
+The trials below ran the flow from the floorplan to global route at 4 threads,
+each changing what its row says. T-Y5 repeated T-X3's flow on T-X3's netlist and
+gave T-X3's figures exactly.
+
+2. Return stage
+===============
+
+Commit 4841515 gave each return bus a gated register stage in the crossbar, which
+the fetch path's limit of 11 edges allowed. The stage registers were held in boxes
+along each bus's path (T-Y0 halfway, T-Y1 west of the east column, T-Y6 beside the
+crossbar band and against the strips' outer edges) or left free (T-Y2). The
+netlist with the stage also came out of synthesis with 2,731 more inverters and a
+different mapping of the rest (924 fewer OA331 and 920 more AO221 cells, among
+others).
+
+Every placement of that netlist missed by far more than the frozen netlist's. Its
+worst paths were not the return buses but update issue and slot table logic
+whose units the boxes or the free stage registers had pushed apart, for example
+``u_update_issue.first_slots[34]`` into ``u_update_issue.read_entries[40]``
+(-185.9 ps in T-Y6), 125 um apart through twelve cells. The placement repair
+reported that it took a miss of over a tenth of the period for out of reach and
+gave up early (RSZ-9960), with five times the cells' area free (RSZ-9933).
+
+3. Price of area
+================
+
+Priced at 20 or 30 (``area_per_period``), the repairs went on. On the frozen
+netlist this met setup after placement and halved the miss at global route. On the
+netlist with the stage it helped too, but stayed behind. Commit 9b524c8 took the
+stage out again, and commit dfcdb88 set the price to 30 for the top.
+
+The table gives each trial after detailed placement (P), the clock tree (C) and
+global route (G): setup at the slow corner, TNS at global route, hold at the fast
+corner at global route, and overflow.
+
+=====  ======================================  ========  ========  ========  ============  ========  ========
+Run    Change                                  P ps      C ps      G ps      G TNS ps      G hold    Overflow
+=====  ======================================  ========  ========  ========  ============  ========  ========
+T-Y5   T-X3's flow and netlist                 -8.7      -22.9     -178.8    -121,825      +2.4      5
+T-Y4   T-Y5, port buffers kept                 -21.0     -40.6     -116.3    -73,378       -23.9     1
+T-Y0   stage, halfway boxes, port buffers,     -210.7    -81.9     -463.1    -289,970      -116.7    181
+       partition clock delays
+T-Y1   T-Y0, boxes west of the east column     -152.8    -147.3    -229.9    -412,430      -6.1      7
+T-Y2   T-Y0, no boxes                          -133.4    -199.0    -205.7    -184,831      -63.1     6
+T-Y6   T-Y0, boxes beside the band             -185.9    -171.1    -435.5    -1,402,577    -178.5    58
+T-Y7   T-Y6, area at 20                        -62.2     -109.6    -357.3    -892,113      -203.5    637
+T-Y8   T-Y0, area at 20                        -163.6    -244.1    stopped   -             -         -
+T-Y10  T-Y2, area at 20                        -120.2    stopped   -         -             -         -
+T-Y11  T-Y6, area at 30                        -7.1      -86.1     -113.3    -47,872       -89.7     5
+T-Y9   frozen netlist, port buffers,           +14.8     -23.3     -80.8     -15,700       -7.7      2
+       partition clock delays, area at 20
+T-Y12  T-Y9, area at 30                        +6.1      -31.0     -70.4     -7,920        +1.0      0
+=====  ======================================  ========  ========  ========  ============  ========  ========
+
+T-Y12 is the flow of commit dfcdb88. It went on to detailed routing, the routed
+repair and the reroute; its final figures are in section 4.
+
+4. Routed repair
+================
+
+T-Y12 went on through detailed routing (-71.4 ps, no marker) and the routed
+repair to -46.8 ps with TNS -1,154 ps on 130 ends. Its worst ends were slot gate
+enables fed from a map bank's buffer registers:
+
+::
+
+    -46.8  u_map_ctrl.g_bank[4].u_bank.buffer_half  ->  u_slot_table.g_slot[6].u_gate.u_icg
+    -15.8  fch1_req_line[0]                          ->  u_fetch_port1.port_request[0]
+    -14.9  u_crossbar.fch0_ret_data[*]                ->  fch0_ret_data[*]   (43 ends)
+
+The map bank's buffer gate had a clock pin 4.2 ps over the slew aim of 60 ps after
+detailed routing. The routed repair's two rounds each put a clock buffer behind its
+leaf buffer, 93 ps of latency in all, so the gate's registers launched that much
+later. Commit 3a0a291 feeds such a buffer from the net that feeds the leaf buffer
+instead, and ends the reroute stage with the place-and-route tool's own repair on
+the final wires, which repairs setup, hold and the limits in rounds that route
+their changes and are undone when they lose.
+
+The table gives the stages of the three runs from T-Y12's detailed route. T-Y12R
+is T-Y12 with both changes, T-Y12M adds a setup margin of 20 ps to the last repair
+(commit 04cfbde), and T-Y13 is the whole flow of commit 04cfbde run by make from
+synthesis, which repeated T-Y12M exactly.
+
+=======  ==========================  ========  ===========  =========  ========
+Run      Stage                       WNS ps    TNS ps       Hold ps    Markers
+=======  ==========================  ========  ===========  =========  ========
+T-Y12    routed repair               -46.8     -1,154       +1.7       0
+T-Y12R   routed repair               -15.4     -29.8        +1.6       0
+T-Y12R   final                       -1.3      -1.3         +1.6       0
+T-Y12M   final                       -1.1      -1.5         +1.4       0
+T-Y13    final                       -1.1      -1.5         +1.4       0
+=======  ==========================  ========  ===========  =========  ========
+
+T-Y13 has 131,335 cells (T-X3: 131,968), of which 26,039 are hold buffers (T-X3:
+22,626), no global-route overflow (5), no router marker, clock slew 58.3 ps at the
+clock pins and no port without a buffer. The two ends left in the flow are fetch
+request inputs into the port registers of ``u_fetch_port1`` and ``u_fetch_port0``,
+which carry seven to nine hold buffers each.
+
+5. Against sign-off
+===================
+
+The sign-off command's timing check on T-Y12R (``--only slack,electrical``) read
+setup 10 to 24 ps worse than the flow on five ends: update data into ``u_part3``
+(-14.4 ps) and four fetch request inputs (-10.8 to -12.3 ps). Sign-off counts the
+port delays from a register at the mean clock arrival of its own, one corner at a
+time. At the slow corner it chose ``u_retire.g_part[0].word1[59]``, clocked at 561.1
+ps, where the flow, with both corners in one session, counts from
+``u_ingress.g_entry[2].data[256]`` at 537.6 ps. The fetch request inputs arrive
+23.5 ps later at sign-off, and their hold buffers, which the flow's fast-corner
+reading of the same register asks for, leave no room for that. The slew limit was
+met at every pin (worst 294 ps of 320).
