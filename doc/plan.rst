@@ -94,7 +94,10 @@ Clock gates are the kit's integrated clock gate behind the project's wrapper,
 with ``SE`` tied to ``scan_en``. Each partition builds its own clock tree from
 its ``clk`` pin. The top builds its tree to the partitions' measured insertion
 delay, so the registers on both sides of every channel see the same clock
-arrival. The insertion delays and skews are recorded in runs/.
+arrival. The two east partitions are then clocked about 44 ps later with two
+buffers at their clock pins, since the update data from the west column reach
+them with little time left while their outputs have 77 ps or more to give. The
+insertion delays and skews are recorded in runs/.
 
 The clock slew target of 60 ps at the slow corner applies to the clock pins of
 registers, clock gates and SRAMs, where the slew sets the clock-to-output and
