@@ -27,8 +27,17 @@ define eco_sources
 	touch $@
 endef
 
-# The ECO: both patches
-$(ECO_BUILD)/sources.done: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(ECO_TREE_FILES)
+# The ECO: both patches, and design files for sign-off that name the copies. Each is
+# the level's own design file with the RTL and bench paths moved into the copy.
+
+$(ECO_BUILD)/sources.done: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(ECO_TREE_FILES) designs/cbr_part.json designs/cbr_top.json
+	@mkdir -p $(ECO_BUILD)/design
+	for level in cbr_part cbr_top; do \
+	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    d["files"] = [sys.argv[3] + "/" + f for f in d["files"]]; \
+	    d["bench"]["files"] = [sys.argv[3] + "/" + f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=2)' designs/$$level.json $(ECO_BUILD)/design/$$level.json $(ECO_BUILD); \
+	done
 	$(call eco_sources,$(ECO_BUILD),$(ECO_RTL_PATCH) $(ECO_TB_PATCH))
 
 # The frozen RTL under the bench patch alone, for the race on the design before the ECO
@@ -65,15 +74,14 @@ eco-race: $(ECO_BUILD)/sources.done
 # ----------------------------------------------------------------------------
 # Bench runs
 # ----------------------------------------------------------------------------
-# Every run that the ECO's design file lists, and the free race alone, in the
+# Every run that the partition's design file lists, and the free race alone, in the
 # simulator, from the patched copy
-ECO_DESIGN := eco/cbr_part_eco.json
-eco_runs    = $(shell python3 -c 'import json; print("\n".join(r.replace(" ", ",") for r in json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))')
+eco_runs    = $(shell python3 -c 'import json; print("\n".join(r.replace(" ", "@") for r in json.load(open("designs/cbr_part.json"))["bench"]["plusargs"]))')
 
 eco-bench: $(ECO_BUILD)/sources.done
 	@mkdir -p $(ECO_BUILD)/bench
 	@status=0; index=0; for run in $(eco_runs) +test=free_race; do \
-	  index=$$((index + 1)); args=$$(echo $$run | tr ',' ' '); \
+	  index=$$((index + 1)); args=$$(echo "$$run" | tr "@" " "); \
 	  $(call simulate,$(ECO_BUILD)/tb/cbr_tb.f,cbr_tb,1) $$args > $(ECO_BUILD)/bench/run_$$index.log 2>&1 || status=1; \
 	  echo "$$args: $$(grep -h '^BENCH' $(ECO_BUILD)/bench/run_$$index.log | tail -1)"; \
 	done; exit $$status

@@ -9,7 +9,7 @@
  
    localparam int CLEAN_PATH   = 0;
    localparam int NEAR_MERGE   = 1;
-@@ -2563,6 +2565,7 @@
+@@ -2597,6 +2599,7 @@
      run_case(CASE_S3);
      run_case(CASE_HELD_BANKS);
      run_case(CASE_VERSIONS);
@@ -17,7 +17,7 @@
      open_draw(draw);
      fetch_all(draw);
      close_draw(draw);
-@@ -3594,6 +3597,112 @@
+@@ -3629,6 +3632,112 @@
    endtask
  
    // ==========================================================================
@@ -130,7 +130,7 @@
    // Case processes
    // ==========================================================================
    // Tests and long cases run in processes of their own, one at a time, so that
-@@ -3828,6 +3937,22 @@
+@@ -3863,6 +3972,22 @@
      end
    end
  
@@ -153,7 +153,7 @@
    // ==========================================================================
    // Run
    // ==========================================================================
-@@ -3875,6 +4000,7 @@
+@@ -3910,6 +4035,7 @@
        case (test_name)
          "workload", "churn":          watchdog_cycles = 15000;
          "directed", "races":          watchdog_cycles = 30000;
@@ -161,7 +161,7 @@
          "buffer":                     watchdog_cycles = 80000;
          "random":                     watchdog_cycles = 4000 * seed_list.size() * (phases + 2);
          "ecc":                        watchdog_cycles = 55000;
-@@ -3912,6 +4038,7 @@
+@@ -3947,6 +4073,7 @@
        "races":       run_test(TEST_RACES);
        "models":      run_test(TEST_MODELS);
        "buffer":      run_test(TEST_BUFFER);

@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/cbr_part.limits.toml"
-design  = "eco/cbr_part_eco.json"
+design  = "build/cbr_part_eco/design/cbr_part.json"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -5,7 +5,7 @@
 # The supply feed points are the bumps on the M9 straps, which the power grid stage
 # finds on the layout and writes beside it
 include = ["signoff/cbr_top.limits.toml", "$build/supply_sources.toml"]
-design  = "eco/cbr_top_eco.json"
+design  = "build/cbr_part_eco/design/cbr_top.json"
 
 # ----------------------------------------------------------------------------
 # Modes

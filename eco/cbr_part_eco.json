@@ -1,66 +1,0 @@
-{
-  "top": "cbr_part",
-  "files": [
-    "build/cbr_part_eco/rtl/common/*.v",
-    "build/cbr_part_eco/rtl/part/*.v"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.7407,
-      "target_ns": 0.7407
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "bench": {
-    "top": "cbr_tb",
-    "files": [
-      "build/cbr_part_eco/rtl/top/*.v",
-      "build/cbr_part_eco/tb/cbr_ref.sv",
-      "build/cbr_part_eco/tb/cbr_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=directed",
-      "+test=races",
-      "+test=models",
-      "+test=random +seed=1",
-      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=ecc",
-      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=workload",
-      "+test=churn",
-      "+test=buffer"
-    ],
-    "instance": "dut.u_part0"
-  },
-  "spec": "doc/interface.rst",
-  "model": null,
-  "macros": [
-    "fakeram_256x128",
-    "fakeram_256x64",
-    "fakeregfile_64x64",
-    "fakeram7_64x28"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/settings/cbr_part.tcl",
-    "sdc": [
-      "constraints/cbr_part.func.sdc"
-    ]
-  },
-  "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
