@@ -1,17 +1,18 @@
 --- a/rtl/part/cbr_count.v
 +++ b/rtl/part/cbr_count.v
-@@ -10,6 +10,10 @@
+@@ -10,6 +10,11 @@
    input      [1:0] command_op,
    input      [8:0] command_line,
  
-+  // Fetches at the pin register and at the return pin register
++  // Fetch at the pin register, and the next value of the return pin register's
++  // valid
 +  input            fetch_valid,
-+  input            return_valid,
++  input            return_next,
 +
    output reg       free_valid,
    output reg [8:0] free_line
  );
-@@ -99,18 +103,109 @@
+@@ -99,18 +104,114 @@
    end
  
    // ==========================================================================
@@ -31,6 +32,7 @@
 +  reg  [8:0]  zero_line;
 +  reg  [2:0]  zero_mark;
 +  reg  [2:0]  fetches_taken;
++  reg         return_seen;
 +  reg  [2:0]  fetches_returned;
 +  reg  [35:0] hold_line;
 +  reg  [11:0] hold_mark;
@@ -55,13 +57,17 @@
 +  end
 +
 +  // Fetch and return counts
++  // The return is seen in a copy of the return pin register's valid, so the
++  // fence adds no load to the fr_valid pin's register.
 +  always @(posedge clk) begin
 +    if (!rst_n) begin
 +      fetches_taken    <= 3'd0;
++      return_seen      <= 1'b0;
 +      fetches_returned <= 3'd0;
 +    end else begin
 +      fetches_taken    <= fetches_taken + {2'b00, fetch_valid};
-+      fetches_returned <= fetches_returned + {2'b00, return_valid};
++      return_seen      <= return_next;
++      fetches_returned <= fetches_returned + {2'b00, return_seen};
 +    end
 +  end
 +
@@ -126,12 +132,53 @@
  endmodule
 --- a/rtl/part/cbr_part.v
 +++ b/rtl/part/cbr_part.v
-@@ -149,6 +149,8 @@
+@@ -142,6 +142,7 @@
+ 
+   wire       free_valid;
+   wire [8:0] free_line;
++  wire       return_next;
+ 
+   cbr_count u_count (
+     .clk           (clk),
+@@ -149,6 +150,8 @@
      .command_valid (count_valid),
      .command_op    (count_op),
      .command_line  (count_line),
 +    .fetch_valid   (fetch_valid),
-+    .return_valid  (fr_valid),
++    .return_next   (return_next),
      .free_valid    (free_valid),
      .free_line     (free_line)
    );
+@@ -238,7 +241,8 @@
+     .fr_data                 (fr_data),
+     .fr_err                  (fr_err),
+     .line_corrected          (line_corrected),
+-    .line_uncorrectable      (line_uncorrectable)
++    .line_uncorrectable      (line_uncorrectable),
++    .return_next             (return_next)
+   );
+ 
+   cbr_status #(
+--- a/rtl/part/cbr_return_mux.v
++++ b/rtl/part/cbr_return_mux.v
+@@ -27,7 +27,10 @@
+   output reg               fr_err,
+ 
+   output reg               line_corrected,
+-  output reg               line_uncorrectable
++  output reg               line_uncorrectable,
++
++  // Next value of the return pin register's valid, for the count fence
++  output                   return_next
+ );
+ 
+   // ==========================================================================
+@@ -102,6 +105,8 @@
+     end
+   end
+ 
++  assign return_next = tag_valid[3];
++
+   cbr_clock_gate u_return_gate (
+     .clk       (clk),
+     .enable    (tag_valid[3]),

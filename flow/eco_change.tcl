@@ -113,23 +113,33 @@ proc patch_net {reference} {
 # Each becomes the scan twin of its flop, as the scan step makes them. They hang on a
 # leaf buffer of their own, driven from the net above the leaf of a kept register of
 # the same clock, and they extend the scan chain whose output lies nearest.
-set enable [[$block findBTerm scan_en] getNet]
+foreach entry $eco_registers {
+  set anchors([lindex $entry 3]) 1
+}
+set anchor [$block findInst [db_name [lindex [array names anchors] 0]]]
+if {[llength [array names anchors]] != 1 || $anchor eq "NULL"} { error "ECO: the new registers need one kept register beside them" }
+
+# The scan enable comes from the buffered net of the kept register, as the port's
+# own net reaches only its input buffer
+set enable [[$anchor findITerm SE] getNet]
 set registers {}
 foreach entry $eco_registers {
-  lassign $entry name master output anchor
+  lassign $entry name master output
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $master -> size vt]} { error "ECO: $name is a $master" }
   set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] [db_name $name]]
   [$inst findITerm QN] connect [patch_net $output]
   [$inst findITerm SE] connect $enable
   lappend registers $inst
-  set anchors($anchor) 1
 }
 
 # Clock leaf
-set anchor [$block findInst [db_name [lindex [array names anchors] 0]]]
 set leaf_net [[$anchor findITerm CLK] getNet]
-set leaf [lindex [lmap iterm [$leaf_net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""} }] 0]
-if {[llength [array names anchors]] != 1 || $leaf eq ""} { error "ECO: the new registers need one clock leaf" }
+set leaf ""
+foreach iterm [$leaf_net getITerms] {
+  if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+}
+if {$leaf eq ""} { error "ECO: the new registers need one clock leaf" }
+
 # A leaf of 74 registers on one buffer reached 85 ps of clock slew (limit 60 ps),
 # so they share leaves of at most this many, in name order, which keeps each
 # register group of the fence together.
@@ -356,12 +366,15 @@ foreach net [$block getNets] {
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-# New paths are repaired with setup in hand, since the kept ones were signed off
-# with about 14 ps and the first trial left the fence's zero detection at 4.2 ps.
+# New paths are repaired with setup and hold in hand, since the kept ones were
+# signed off with about 14 ps and 6 ps, and the estimates here miss the extracted
+# wires: the first trial left the fence's zero detection at 4.2 ps of setup, and a
+# later one a new reset path at -3.4 ps of hold at the fast corner.
 set setup_margin 15
+set hold_margin 15
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $settings(hold_margin)
+repair_timing -hold -hold_margin $hold_margin
 foreach object $kept_objects {
   $object setDoNotTouch 0
 }

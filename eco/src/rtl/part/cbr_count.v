@@ -10,9 +10,10 @@ module cbr_count (
   input      [1:0] command_op,
   input      [8:0] command_line,
 
-  // Fetches at the pin register and at the return pin register
+  // Fetch at the pin register, and the next value of the return pin register's
+  // valid
   input            fetch_valid,
-  input            return_valid,
+  input            return_next,
 
   output reg       free_valid,
   output reg [8:0] free_line
@@ -118,6 +119,7 @@ module cbr_count (
   reg  [8:0]  zero_line;
   reg  [2:0]  zero_mark;
   reg  [2:0]  fetches_taken;
+  reg         return_seen;
   reg  [2:0]  fetches_returned;
   reg  [35:0] hold_line;
   reg  [11:0] hold_mark;
@@ -142,13 +144,17 @@ module cbr_count (
   end
 
   // Fetch and return counts
+  // The return is seen in a copy of the return pin register's valid, so the
+  // fence adds no load to the fr_valid pin's register.
   always @(posedge clk) begin
     if (!rst_n) begin
       fetches_taken    <= 3'd0;
+      return_seen      <= 1'b0;
       fetches_returned <= 3'd0;
     end else begin
       fetches_taken    <= fetches_taken + {2'b00, fetch_valid};
-      fetches_returned <= fetches_returned + {2'b00, return_valid};
+      return_seen      <= return_next;
+      fetches_returned <= fetches_returned + {2'b00, return_seen};
     end
   end
 
