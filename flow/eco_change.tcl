@@ -352,11 +352,18 @@ foreach inst [$block getInsts] {
     lappend kept_objects $inst
   }
 }
+# The registers whose inputs changed keep their nets open too: their scan input
+# paths were routed again, and one of them came out 0.3 ps short of hold at FF.
+set changed_ends {}
+foreach entry $eco_ends {
+  dict set changed_ends [db_name [lindex $entry 0]] 1
+}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [string match eco_* [$net getName]]} continue
   set touched 0
   foreach iterm [$net getITerms] {
-    if {![dict exists $before [[$iterm getInst] getName]]} { set touched 1; break }
+    set name [[$iterm getInst] getName]
+    if {![dict exists $before $name] || [dict exists $changed_ends $name]} { set touched 1; break }
   }
   if {!$touched} {
     $net setDoNotTouch 1
