@@ -51,15 +51,17 @@ like their other inputs.
 
 The clock reaches the partitions' registers through the top's tree and then
 each partition's own tree from its ``clk`` pin. The arrival at register clock
-pins in the flat timing of the hand-off (top T-X3 with partition R9) is given
-below, earliest early to latest late.
+pins in the flat timing of the hand-off (top T-Y13 with partition R9) is given
+below, earliest early to latest late. The east partitions, ``u_part1`` and
+``u_part3``, are clocked about 44 ps later than the west ones by two buffers at
+their clock pins.
 
 ==========  ==================  ==================  ==================
 Corner      Top registers       Partition           Partition alone
                                 registers, flat     (from its pin)
 ==========  ==================  ==================  ==================
-SS          450.7 to 674.9 ps   449.1 to 609.3 ps   196.6 to 275.0 ps
-FF          288.1 to 464.5 ps   290.8 to 415.8 ps   118.2 to 172.6 ps
+SS          447.4 to 587.9 ps   468.8 to 630.7 ps   196.6 to 275.0 ps
+FF          294.7 to 396.5 ps   310.5 to 418.0 ps   118.2 to 172.6 ps
 ==========  ==================  ==================  ==================
 
 2. Obligations of the neighbours
@@ -197,12 +199,12 @@ total                                                             680   554
 The top's constraints set no delay at the partition's pins. The top times each
 partition by its timing view, whose arcs hold the partition's side, and the
 flat timing across both levels checks the sum of both sides on every channel.
-On the hand-off's layouts (top T-X3 with partition R9) flat timing misses setup
-at SS by 43.7 ps on 651 ends. The worst is the count channel into ``u_part2``
-(``g_count[2].u_count_queue.ri_line[5]`` to ``u_part2/u_input.ri_line_q[5]``),
-where the top's side, with the clock skew between the levels, takes more than
-its 444.4 ps. Hold is met flat at both
-corners, by 14.7 ps at SS and 0.2 ps at FF.
+On the hand-off's layouts (top T-Y13 with partition R9) flat timing misses setup
+at SS by 35.6 ps on 804 ends, 803 of them the top's fetch request inputs, whose
+port delays count from the flat mean clock arrival. Across the boundary the
+worst end is a scan input into ``u_part0`` (-13.0 ps), and inside the partitions
+setup is met by 25.8 ps. Hold is met flat at SS by 7.4 ps and missed at FF by
+0.5 ps on one scan input into ``u_part2``.
 
 6. Supply
 =========
@@ -248,16 +250,16 @@ corner where sign-off judges the drop.
 Level      Share  At 0.70V  Measured                    Run
 =========  =====  ========  ==========================  ========================
 partition  1%     7 mV      0.87%                       R9, whole sign-off run
-top        2%     14 mV     1.47% ``VDD`` (10.3 mV),    T-X3, spread drop check
-                            1.80% ``VSS`` (12.6 mV)
-both       3%     21 mV     2.34% ``VDD``, 2.67%        sum of the two
+top        2%     14 mV     1.59% ``VDD`` (11.1 mV),    T-Y13, spread drop check
+                            1.87% ``VSS`` (13.1 mV)
+both       3%     21 mV     2.46% ``VDD``, 2.74%        sum of the two
                             ``VSS``
 =========  =====  ========  ==========================  ========================
 
 The partition's share runs from its M6 pins to its cells, and the top's from
 the feed points to the partitions' M6 pins and the top's own cells. The
 sign-off drop analysis of the top loads each partition at one point at its
-centre, and on T-X3 it reads 6.04% on ``VDD`` and 5.83% on ``VSS``. The spread
+centre, and on T-X3 it read 6.04% on ``VDD`` and 5.83% on ``VSS``. The spread
 drop check (``make ir-spread``) feeds each partition over all its supply pin
 vias and stands in for it. The difference stays listed as a limitation of the
 sign-off tool.
@@ -280,14 +282,13 @@ from the ECO's databases, with its flat timing (``make flat-timing-eco``).
 ``make handoff-case`` plants faults in copies of the set, and every check must
 fail them.
 
-The set described here was built from partition run R9 and top run T-X3. T-X3
-predates the crossbar's return stage, so its netlist registers a fetch's return
-at the tenth edge, one edge before the interface specification's eleventh.
+The set described here was built from partition run R9 and top run T-Y13.
 
 7.2 Contents
 ------------
 
-The set holds the views below. Sizes are those of the R9 and T-X3 set.
+The set holds the views below. Sizes are those of the R9 and T-X3 set; the
+T-Y13 set differs by under 3%.
 
 ==============================  =========================  =================================  ========
 File                            View                       Made by                            Size
@@ -340,14 +341,14 @@ alone beside them (``part_*`` and ``top_*``).
 ----------
 
 Every view is checked before the manifest lists it. The checks and their
-results on the R9 and T-X3 set are listed below.
+results on the R9 and T-Y13 set are listed below.
 
 =============  =============================================  ==========================
-Check          What is compared                               Result on R9 and T-X3
+Check          What is compared                               Result on R9 and T-Y13
 =============  =============================================  ==========================
 read-back      netlist, SS parasitics and effective           equal in all 4 sessions
-               constraints of each level and mode, read in a  (top func: setup -43.14,
-               new session, against the final database with   hold +21.64 ps, 2
+               constraints of each level and mode, read in a  (top func: setup -13.49,
+               new session, against the final database with   hold +11.83 ps, 2
                the committed constraints: worst and total     endpoints bounded by
                slack, drivers without parasitics,             ``set_max_delay`` alone)
                unconstrained endpoints
@@ -368,7 +369,8 @@ GDS            one top cell each, outlines against the        all match, 4 place
                partition cell in the top against the
                partition's GDS (shapes by layer, instances
                by cell)
-flat timing    the run's verdicts and its reports present     func SS setup -43.7 ps,
+flat timing    the run's verdicts and its reports present     func SS setup -35.6 ps
+                                                              and FF hold -0.5 ps,
                                                               listed as pending, every
                                                               other verdict passes
 =============  =============================================  ==========================
@@ -385,7 +387,7 @@ Each of these fails its check.
 The hand-off checks leave out the items below.
 
 - DRC and LVS of the hand-off GDS. They are part of each level's sign-off run
-  (R9 passed its whole run, and T-X3 passed DRC and LVS in its runs by group).
+  (R9 passed its whole run; for T-Y13 see the README).
   The GDS check compares outlines, placements and counts, not geometry.
 - The kit ships no layout for its SRAMs, so the GDS does not contain their
   contents.
