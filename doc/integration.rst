@@ -288,7 +288,7 @@ The set described here was built from partition run R9 and top run T-Y13.
 ------------
 
 The set holds the views below. Sizes are those of the R9 and T-X3 set; the
-T-Y13 set differs by under 3%.
+T-Y13 set differs by under 4%.
 
 ==============================  =========================  =================================  ========
 File                            View                       Made by                            Size
