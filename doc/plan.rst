@@ -441,7 +441,10 @@ pairs, one macro MY and one R0 with their pins toward a shared channel. The
 check SRAM stands at the lane's inner end with its pins toward the middle. The
 merge and fetch pipeline sits between the SRAMs and the pins. The count
 register file and the free bitmap sit in the middle near the command pins, with
-a spare-cell group and about 5% free area there for later changes.
+a spare-cell group and about 5% free area there for later changes. The ECO's
+fetch fence (section 17) took 335 cells (55.3 um2) of that area, in the rows
+beside the register file's pins, where 1,899 fill and decap cells (166.1 um2)
+gave way (run E1, recorded in runs/).
 
 All signal pins lie on the north edge, on M5. The merge pins are toward the
 west end, the clock, reset, scan, count, free-line and status pins in the

@@ -14,6 +14,21 @@ cbr_part,setup_slack_ns,0.014325
 cbr_part,synth_cells,46968
 cbr_part,timed_endpoints,41472
 cbr_part,wire_length_um,691746
+cbr_part_eco,bench_cycles,3274
+cbr_part_eco,bench_fetch_lines_per_cycle,2
+cbr_part_eco,bench_merges_per_cycle,1
+cbr_part_eco,cell_area_um2,8855.76
+cbr_part_eco,core_area_um2,31258.4
+cbr_part_eco,die_area_um2,32083.8
+cbr_part_eco,excepted_endpoints,0
+cbr_part_eco,exceptions,2
+cbr_part_eco,hold_slack_ns,0.000883
+cbr_part_eco,period_ns,0.7407
+cbr_part_eco,power_mw,99.7776
+cbr_part_eco,setup_slack_ns,0.019754
+cbr_part_eco,synth_cells,46247
+cbr_part_eco,timed_endpoints,41772
+cbr_part_eco,wire_length_um,699356
 cbr_top,bench_cycles,3274
 cbr_top,bench_fetch_lines_per_cycle,2
 cbr_top,bench_merges_per_cycle,1
