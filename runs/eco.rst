@@ -13,10 +13,10 @@ partition's count pipeline (``cbr_count``): the zero detection is registered
 with its line and a mark of the fetches taken so far, and a four-entry fence
 holds the line until the count of returns reaches that mark. Returns are
 counted on a copy of the return pin register's valid, which the return mux gives
-as its next value (``return_next``), so the pin's own register keeps its load. The
-registers that
-feed the bitmap keep their names, so the bitmap's logic is unchanged. No port is
-added, and a line now enters the bitmap at least two edges later than before.
+as its next value (``return_next``), so the pin's own register keeps its load.
+The registers that feed the bitmap keep their names, so the bitmap's logic is
+unchanged. No port is added, and a line now enters the bitmap at least two edges
+later than before.
 
 The RTL and bench changes are the patches ``eco/cbr_part_rtl.patch`` and
 ``eco/cbr_part_tb.patch`` against the frozen ``rtl/`` and ``tb/``, which make
