@@ -771,6 +771,18 @@ request. The outline, pins and budgets stay fixed, both levels close again to
 the same targets, and at least 97% of the partition's placed instances keep
 their master and location. The measured figures are recorded in runs/.
 
+As built (run E1), the fence lies in the partition's count pipeline
+(``cbr_count``). A line whose count reaches zero is registered with a mark of
+the fetches taken at the pin register so far, and one of four fence entries
+holds it until a copy of the return pin register's valid has counted that many
+returns. The registers that feed the bitmap keep their names, so the bitmap's
+logic is unchanged, and a freed line enters it at least two edges later than
+before. The change takes 335 cells in the free area, 98.55% of the placed
+instances keep their master and location, and the partition ECO signs off. The
+top's retire already waits for every fetch accepted before a done to read the
+map, so on the present top the race cannot be reached at the ports; the fence
+makes the order hold inside the partition itself.
+
 18. Verification and sign-off
 =============================
 
