@@ -60,22 +60,37 @@ HANDOFF_FILES    = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLI
                    $(HANDOFF_SDCS) $(HANDOFF_SOURCES) $(HANDOFF_BUDGETS) $(HANDOFF_CHECKS) $(HANDOFF_TIMING)
 
 # ----------------------------------------------------------------------------
+# Layouts read
+# ----------------------------------------------------------------------------
+# Size and time of the files that each level's views come from, rewritten only when
+# one of them changes. Every view depends on this list, because make's -o
+# (handoff-hold) takes a held database as older than any view already made from it.
+HANDOFF_INPUTS = $(foreach level,$(LEVELS),$(HANDOFF_OUT)/work/$(level).inputs)
+handoff_inputs = $(addprefix $(call handoff_build,$(1))/10_final.,odb gds) \
+  $(if $(filter cbr_part,$(1)),$(HANDOFF_VIEWS)/cbr_part.lef $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(corner))))
+
+$(HANDOFF_INPUTS): $(HANDOFF_OUT)/work/%.inputs: $$(call handoff_inputs,$$*) handoff-inputs
+	@mkdir -p $(@D)
+	@stat -c "%n %s %y" $(filter-out handoff-inputs,$^) $(addprefix $(call handoff_build,$*)/10_final.,v def) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: views of $* follow $(call handoff_build,$*)"; fi
+
+# ----------------------------------------------------------------------------
 # Views as the flow writes them
 # ----------------------------------------------------------------------------
-$(HANDOFF_OUT)/gds/%.gds: $$(call handoff_build,$$*)/10_final.gds
+$(HANDOFF_OUT)/gds/%.gds: $$(call handoff_build,$$*)/10_final.gds $(HANDOFF_OUT)/work/%.inputs
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The final stage writes the netlist beside its database, with no rule of its own
-$(HANDOFF_OUT)/netlist/%.v: $$(call handoff_build,$$*)/10_final.odb
+$(HANDOFF_OUT)/netlist/%.v: $$(call handoff_build,$$*)/10_final.odb $(HANDOFF_OUT)/work/%.inputs
 	@mkdir -p $(@D)
 	cp $(<D)/10_final.v $@
 
-$(HANDOFF_LEF): $(HANDOFF_VIEWS)/cbr_part.lef
+$(HANDOFF_LEF): $(HANDOFF_VIEWS)/cbr_part.lef $(HANDOFF_OUT)/work/cbr_part.inputs
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_OUT)/lib/cbr_part_%.lib: $$(call handoff_lib,$$*)
+$(HANDOFF_OUT)/lib/cbr_part_%.lib: $$(call handoff_lib,$$*) $(HANDOFF_OUT)/work/cbr_part.inputs
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -92,7 +107,8 @@ handoff_session = FLOW_LEVEL=$(1) FLOW_BUILD=$(HANDOFF_OUT)/work/$(1) HANDOFF_ST
   grep -h "^PASS\|^FAIL" $(4); test $$session -eq 0 && grep -q "^PASS" $(4) && ! grep -q "^FAIL" $(4)
 
 # Each corner's parasitics from the level's final database
-$(HANDOFF_OUT)/spef/%.spef: $$(call handoff_build,$$(call stem_level,$$*))/10_final.odb scripts/handoff_views.tcl
+$(HANDOFF_OUT)/spef/%.spef: $$(call handoff_build,$$(call stem_level,$$*))/10_final.odb \
+    $(HANDOFF_OUT)/work/$$(call stem_level,$$*).inputs scripts/handoff_views.tcl
 	@mkdir -p $(@D) $(HANDOFF_OUT)/logs
 	@$(call handoff_session,$(call stem_level,$*),extract,HANDOFF_DB=$< HANDOFF_CORNER=$(call stem_corner,$*) \
 	  HANDOFF_SPEF=$@,$(HANDOFF_OUT)/logs/extract_$*.log)
@@ -169,7 +185,7 @@ flat-timing-eco:
 HANDOFF_FLAT_NEEDS = $(foreach level,$(LEVELS),$(call handoff_build,$(level))/10_final.odb) \
                      $(HANDOFF_VIEWS)/cbr_part.lef $(foreach corner,$(TIMING_CORNERS),$(call handoff_lib,$(corner))) \
                      $(foreach stem,$(HANDOFF_STEMS),$(call handoff_sdc,$(stem))) \
-                     scripts/flat_timing.tcl
+                     $(HANDOFF_INPUTS) scripts/flat_timing.tcl
 
 $(HANDOFF_TIMING): $(HANDOFF_FLAT_NEEDS)
 	@mkdir -p $(@D)/flat $(HANDOFF_OUT)/logs
@@ -239,4 +255,4 @@ HANDOFF_HELD = $(wildcard $(foreach build,$(BUILD)/cbr_part $(BUILD)/cbr_top $(H
 handoff-hold:
 	@echo $(addprefix -o ,$(HANDOFF_HELD))
 
-.PHONY: handoff handoff-case handoff-hold flat-timing-eco
+.PHONY: handoff handoff-case handoff-hold handoff-inputs flat-timing-eco
