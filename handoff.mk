@@ -135,9 +135,11 @@ $(HANDOFF_OUT)/budgets/cbr_part.%.txt: $(HANDOFF_OUT)/sdc/cbr_part.%.sdc $(HANDO
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# Verdict lines of a check go to its target, which is kept only if the check passes
+# Verdict lines of a check go to its target, which is kept only if the check passes.
+# A failed check also removes the verdicts of an earlier pass, which would otherwise
+# stay in the set beside the failing views.
 keep_verdicts = { $(1); } > $@.new; status=$$?; cat $@.new; \
-  if [ $$status -eq 0 ]; then mv $@.new $@; else rm -f $@.new; false; fi
+  if [ $$status -eq 0 ]; then mv $@.new $@; else rm -f $@.new $@; false; fi
 
 # Netlist, slow-corner parasitics and effective constraints read back give the
 # database's slack, annotation and unconstrained endpoints
