@@ -230,7 +230,7 @@ handoff_must_fail = log=$(strip $(2)); { $(1); } > $$log 2>&1 && { cat $$log; ec
     grep -q "^FAIL  handoff/$$key " $$log || { echo "$$log: no failure of $$key"; exit 1; }; \
   done
 
-handoff-case: $(HANDOFF_OUT)/manifest.tsv tests/cases/bad_handoff.py
+handoff-case: $(HANDOFF_OUT)/manifest.tsv tests/cases/bad_handoff.py handoff-inputs-case
 	@mkdir -p $(HANDOFF_CASE)/logs
 	BAD_STEP=views BAD_FROM=$(HANDOFF_OUT) BAD_TO=$(HANDOFF_CASE) python3 tests/cases/bad_handoff.py
 	@$(call handoff_must_fail,$(call handoff_views_check,$(HANDOFF_OUT)/netlist/cbr_part.v,$(HANDOFF_CASE)/lef/cbr_part.lef,\
@@ -250,6 +250,19 @@ handoff-case: $(HANDOFF_OUT)/manifest.tsv tests/cases/bad_handoff.py
 	@rm -f $(HANDOFF_CASE)/gds/cbr_top.gds
 	@echo "the hand-off checks failed every planted fault, as they must"
 
+# A netlist of an earlier layout, with the list of the files that it came from, must
+# be copied again under the hold
+handoff-inputs-case:
+	@test -s $(HANDOFF_OUT)/work/cbr_part.inputs || { echo "no $(HANDOFF_OUT)/work/cbr_part.inputs: make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_CASE)/held && mkdir -p $(HANDOFF_CASE)/held/netlist $(HANDOFF_CASE)/held/work $(HANDOFF_CASE)/logs
+	@echo "module cbr_part; endmodule" > $(HANDOFF_CASE)/held/netlist/cbr_part.v
+	@sed '1s/ [^ ]*$$/ +0100/' $(HANDOFF_OUT)/work/cbr_part.inputs > $(HANDOFF_CASE)/held/work/cbr_part.inputs
+	@$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_HELD)) HANDOFF_OUT=$(HANDOFF_CASE)/held \
+	  $(HANDOFF_CASE)/held/netlist/cbr_part.v > $(HANDOFF_CASE)/logs/held.log 2>&1 || { cat $(HANDOFF_CASE)/logs/held.log; exit 1; }
+	@cmp -s $(HANDOFF_CASE)/held/netlist/cbr_part.v $(HANDOFF_PART)/10_final.v \
+	  || { echo "the hand-off kept the netlist of an earlier layout under the hold"; exit 1; }
+	@echo "the hand-off copied the netlist again once its layout had changed, under the hold, as it must"
+
 # Options that keep make from rebuilding the layouts that stand: make handoff $(make -s handoff-hold)
 HANDOFF_HELD = $(wildcard $(foreach build,$(BUILD)/cbr_part $(BUILD)/cbr_top $(HANDOFF_ECO_PART) $(HANDOFF_ECO_TOP),\
                  $(build)/*.odb $(build)/*.v $(build)/*.gds $(build)/reports/*.png $(build)/views/*.lef $(build)/views/*/*.lib))
@@ -257,4 +270,4 @@ HANDOFF_HELD = $(wildcard $(foreach build,$(BUILD)/cbr_part $(BUILD)/cbr_top $(H
 handoff-hold:
 	@echo $(addprefix -o ,$(HANDOFF_HELD))
 
-.PHONY: handoff handoff-case handoff-hold handoff-inputs flat-timing-eco
+.PHONY: handoff handoff-case handoff-hold handoff-inputs handoff-inputs-case flat-timing-eco
