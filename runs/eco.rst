@@ -248,8 +248,60 @@ TNS at SS moved from -1.5 to -1.6 ps. The -1.1 ps is the top's own miss at its
 start. On the first views of the ECO (fence on the ``fr_valid`` register) the
 same stage read -51.1 ps at SS, and repaired 44 cells (section 5).
 
-9. Open
-=======
+9. Hand-off
+===========
+
+``make handoff HANDOFF_ECO=1``, built with the layouts held
+(``make handoff HANDOFF_ECO=1 $(make -s handoff-hold)``), first failed its
+read-back of the partition. The hand-off netlist, SS parasitics and effective
+constraints, read in a new session, gave these lines:
+
+::
+
+    FAIL  handoff/cbr_part/func/SS/setup  -79.23 read back, 15.00 from the database
+    FAIL  handoff/cbr_part/func/SS/partial  445 read back, 0 from the database
+    FAIL  handoff/cbr_part/func/SS/annotation  445 drivers partly without parasitics
+
+The netlist in the set was a copy made at 19:23 from an earlier layout of the
+stage, three hours before the layout of section 5, while its parasitics and
+constraints came from the final database. The parasitics named more than a
+thousand pins and nets of the final layout (``eco_c113/A`` and ``eco_q74``, for
+example) that the copy did not have. Make's ``-o``, which holds the layouts,
+takes a held database as older than anything made from it, so the old copy
+counted as up to date. The first build of the set had kept the SS parasitics of
+that layout in the same way, which the views check caught (TT and FF differed
+from SS). The final database
+itself is sound: its own netlist, read back with the same parasitics and
+constraints, gives every figure again, so the ECO needs no new run.
+
+Each level now has a list of its final files with their sizes and times
+(``work/LEVEL.inputs`` in the set), rewritten only when one of them changes, and
+every view depends on it. A failed check also removes its earlier verdicts, which
+had left the read-back of the earlier layout (setup +4.53 ps, passed) in the set.
+``make handoff-inputs-case`` plants an earlier netlist under the hold. Make must
+copy the netlist again, and the makefile without the lists kept it and failed
+the case.
+
+The read-back of the partition in functional mode is compared below. The build
+before the fix stopped at that check. After the fix the other three sessions
+(partition shift, top func and top shift) read back every figure as well.
+
+========================  ========  ==========  ==========
+Figure                    Database  Before fix  After fix
+========================  ========  ==========  ==========
+setup WNS, SS             +15.00    -79.23      +15.00
+setup TNS, SS             0.00      -87.58      0.00
+hold WNS, SS              +15.79    +15.79      +15.79
+drivers unannotated       529       541         529
+drivers partly annotated  0         445         0
+========================  ========  ==========  ==========
+
+The whole set was built again in 4 minutes and every check passed. Flat timing on
+the ECO layouts misses setup at SS by 36.6 ps on 849 ends and hold at FF by
+1.6 ps on one count input into ``u_part3``, both listed in ``signoff/pending``.
+
+10. Open
+========
 
 - The top is not judged: ``signoff/cbr_top_eco.toml`` is written and reads the
   ECO partition's views, GDS and sign-off run, and ``signoff validate`` accepts
@@ -258,4 +310,4 @@ same stage read -51.1 ps at SS, and repaired 44 cells (section 5).
   no case that shows the fence's effect at the ports; the fence's assertion and
   the probe's cycles are what show it.
 - Hold at sign-off has 0.9 ps in hand.
-- Flat timing across both levels was not run on the ECO.
+- Flat timing across both levels misses as listed in section 9.
