@@ -276,7 +276,10 @@ runs flat timing across both levels (``make flat-timing``) and copies its
 reports, checks every view (section 7.3) and writes a manifest with the size
 and SHA-256 digest of each file (``manifest.tsv``). To build the set from the
 databases that stand, without letting make rebuild older stages, each layout
-file is named to make as old: ``make handoff $(make -s handoff-hold)``.
+file is named to make as old: ``make handoff $(make -s handoff-hold)``. Every
+view also depends on a list of the sizes and times of its level's final files
+(``work/LEVEL.inputs``), so a view of an earlier layout is made again even
+while the layouts are held.
 ``make handoff HANDOFF_ECO=1`` builds the ECO's set into build/handoff/eco/
 from the ECO's databases, with its flat timing (``make flat-timing-eco``).
 ``make handoff-case`` plants faults in copies of the set, and every check must
@@ -379,7 +382,9 @@ The planted case of ``make handoff-case`` removes a pin from the abstract,
 puts the SS timing view under the TT name, doubles one net's capacitance in
 the partition's TT parasitics, removes every output delay from the partition's
 functional constraints and deletes one partition placement from the top's GDS.
-Each of these fails its check.
+Each of these fails its check. It also plants a netlist of an earlier layout,
+with its list of final files, under the hold, and make must copy the netlist
+again.
 
 7.4 Not checked
 ---------------
