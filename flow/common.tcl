@@ -101,12 +101,22 @@ proc read_constraints {} {
 # ----------------------------------------------------------------------------
 # Stages behind the clock tree set ::clock_tree_built first, so that the port delays
 # count from the registers' mean clock arrival.
+#
+# A level that sets reference_on_wires extracts a routed stage's wires before reading
+# the constraints, so that the port delays count from a register at the mean with its
+# clock wires, as sign-off reads them (parasitics first, then the constraints). Read
+# with no wires, the top's reference on T-Y13 was 9 ps early at the slow corner and 12
+# ps early at the fast one (runs/top-stage.rst, section 6).
 proc load_stage {name {corners SS}} {
-  global build_dir
+  global build_dir settings
   read_db $build_dir/$name.odb
   tool_settings
   read_corners $corners
   bar_cells
+  if {[info exists settings(reference_on_wires)] && $settings(reference_on_wires)
+      && [regexp {^(9|10)_} $name]} {
+    extract_wires
+  }
   read_constraints
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -64,6 +64,51 @@ set violations [reroute_markers 3]
 remove_fillers
 tool_routed_repair $settings(routed_setup_margin) $settings(routed_hold_margin) $bottom $top $settings(route_seed) \
   $drc_file
+
+# ----------------------------------------------------------------------------
+# Spare hold buffers on input ports
+# ----------------------------------------------------------------------------
+# A port input needs its hold delay at the fast corner, and each buffer costs about
+# twice as much at the slow corner, where the port delay leaves the path a fifth of
+# the period. Repair in earlier stages left more than the final wires need: on T-Y14
+# fch0_req_line[3] missed setup by 19.5 ps with 16.9 ps of hold slack and six hold
+# buffers. A hold buffer on such a failing path goes where the hold slack through it
+# stays above the margin with its own delay taken off, and the joined nets are routed
+# again.
+proc remove_port_hold_buffers {margin} {
+  set removed {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -slack_max 0 -sort_by_slack] {
+    if {![[get_property $path startpoint] is_top_level_port]} continue
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![regexp {^(hold\d+)/Y$} [get_full_name $pin] -> name] || $name in $removed} continue
+      set delay [expr {[get_property $pin arrival_min] - [get_property [get_pins $name/A] arrival_min]}]
+      if {[get_property $pin slack_min] - $delay < $margin} continue
+      if {[get_property [get_property $path endpoint] slack_max] >= 0} break
+      set nets [lmap it [get_pins $name/*] { get_full_name [get_nets -of_objects $it] }]
+      if {[catch {remove_buffers $name} message]} {
+        puts "Port hold buffer $name kept: $message"
+        continue
+      }
+      lappend removed $name
+      foreach net $nets {
+        set net [[ord::get_db_block] findNet $net]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+    }
+  }
+  return $removed
+}
+
+extract_wires
+global_route -start_incremental
+set removed [remove_port_hold_buffers $settings(routed_hold_margin)]
+puts "Port hold buffers removed: [llength $removed]"
+global_route -end_incremental
+if {[llength $removed]} {
+  detailed_route -output_drc $drc_file -bottom_routing_layer $bottom -top_routing_layer $top \
+    -or_seed $settings(route_seed) -verbose 1
+}
 set violations [reroute_markers 2]
 filler_placement [lsearch -all -inline -not $settings(fill_cells) DECAP*]
 connect_supplies

@@ -198,6 +198,12 @@ set settings(partition_clock_delay) {u_part1 35 u_part3 40}
 set settings(clock_wire_layer) M5
 set settings(hold_margin)      5
 
+# Routed stages choose the port delays' reference register with their wires extracted
+# (load_stage in flow/common.tcl). Doing so from the tree on (run T-Y14) left one track
+# of overflow and -21.2 ps at the end. The partition, signed off as run R9, keeps the
+# order it was built with.
+set settings(reference_on_wires) 1
+
 # Hold margin of the routed repair. Sign-off read -2.2 ps at FF on T-X3 where the flow,
 # repairing to no margin, read +0.2 ps.
 set settings(routed_hold_margin) 4
