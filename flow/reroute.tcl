@@ -110,6 +110,113 @@ if {[llength $removed]} {
     -or_seed $settings(route_seed) -verbose 1
 }
 set violations [reroute_markers 2]
+
+# ----------------------------------------------------------------------------
+# Faster threshold on the last ends
+# ----------------------------------------------------------------------------
+# Sign-off read the slow corner up to 1.4 ps worse than the flow on partition returns
+# into the crossbar (T-Y15). Cells on paths under the margin, the capturing register
+# included, take the SLVT twin of their footprint, which needs no new wires. A cell
+# goes back where hold through any of its pins drops under the margin or the path
+# gains nothing.
+proc swap_to_slvt {cell end setup_margin hold_margin} {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt]} { return 0 }
+  set before [get_property $end slack_max]
+  replace_cell $cell ${base}SL
+  set hold [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_min]
+    expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}
+  }]]
+  if {$hold < $hold_margin || [get_property $end slack_max] <= $before} {
+    replace_cell $cell $master
+    return 0
+  }
+  return 1
+}
+
+proc swap_last_ends {setup_margin hold_margin} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max $setup_margin -sort_by_slack] {
+    set end [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [get_property $cell ref_name]]} continue
+      incr swapped [swap_to_slvt $cell $end $setup_margin $hold_margin]
+    }
+    if {![$end is_top_level_port]} {
+      set cell [get_cells -of_objects $end]
+      if {[regexp {^SDF} [get_property $cell ref_name]]} {
+        incr swapped [swap_to_slvt $cell $end $setup_margin $hold_margin]
+      }
+    }
+  }
+  return $swapped
+}
+
+extract_wires
+puts "Cells on SLVT: [swap_last_ends $settings(swap_setup_margin) $settings(routed_hold_margin)]"
+
+# ----------------------------------------------------------------------------
+# Delay buffers at the last hold ends
+# ----------------------------------------------------------------------------
+# The routed repair leaves a few SRAM data inputs under the hold margin: on T-Y15
+# wd_in[10] of map bank 1 read +1.7 ps in the flow and -0.1 ps at sign-off. Each end
+# under the margin with setup to spare gets a buffer of its own beside the pin. Only
+# the new buffers move in legalization, and their nets are routed again.
+proc buffer_hold_ends {hold_margin setup_need cell} {
+  set block [ord::get_db_block]
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $hold_margin -sort_by_slack] {
+    set end [get_property $path endpoint]
+    if {[$end is_top_level_port] || [get_property $end slack_max] < $setup_need} continue
+    dict set ends [get_full_name $end] $end
+  }
+  set count 0
+  dict for {name end} $ends {
+    set iterm [sta::sta_to_db_pin $end]
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    incr count
+    insert_buffer -buffer_cell $cell -load_pins $end -location [list $x $y] \
+      -buffer_name hold_end_$count -net_name hold_end_$count
+    puts "Hold end $name: delay buffer hold_end_$count"
+  }
+  if {!$count} { return 0 }
+
+  set new {}
+  foreach inst [$block getInsts] {
+    if {[string match hold_end_* [$inst getName]]} {
+      lappend new $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  foreach inst $new {
+    foreach it [$inst getITerms] {
+      set net [$it getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  return $count
+}
+
+global_route -start_incremental
+set buffered [buffer_hold_ends $settings(routed_hold_margin) 40 [lindex $settings(hold_end_buffer) 0]]
+global_route -end_incremental
+if {$buffered} {
+  detailed_route -output_drc $drc_file -bottom_routing_layer $bottom -top_routing_layer $top \
+    -or_seed $settings(route_seed) -verbose 1
+  set violations [reroute_markers 2]
+}
+
 filler_placement [lsearch -all -inline -not $settings(fill_cells) DECAP*]
 connect_supplies
 check_placement -verbose

@@ -213,6 +213,12 @@ set settings(routed_hold_margin) 4
 # the same database (run T-Y12R).
 set settings(routed_setup_margin) 20
 
+# Paths under this setup slack at the end of the reroute stage take SLVT cells
+set settings(swap_setup_margin) 10
+
+# Delay cell at hold ends that the routed repair leaves under its margin
+set settings(hold_end_buffer)   BUFx2_ASAP7_75t_R
+
 # Price of area against period in every repair. With the tool's default the placement
 # repair took a miss of over a tenth of the period for out of reach and gave up early,
 # with 86,642 um2 of rows free, 5 times the area of the top's cells. At 30 the placed
