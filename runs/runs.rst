@@ -74,4 +74,7 @@ T-Y12     top        top-stage        final          -46.8     -1,154      1.7  
 T-Y12R    top        top-stage        final          -1.3      -1.3        1.6     0         0      153,839  130,957
 T-Y12M    top        top-stage        final          -1.1      -1.5        1.4     0         0      153,900  131,335
 T-Y13     top        top-stage        final          -1.1      -1.5        1.4     0         0      153,900  131,335
+T-Y14     top        top-stage        final          -21.2     -590.9      1.8     1         0      154,155  130,981
+T-Y15     top        top-stage        final          +0.7      0           1.7     0         0      153,823  130,580
+T-Y16     top        top-stage        final          +1.4      0           3.0     0         0      153,823  130,581
 ========  =========  ===============  =============  ========  ==========  ======  ========  =====  =======  =======

@@ -126,3 +126,98 @@ ps, where the flow, with both corners in one session, counts from
 23.5 ps later at sign-off, and their hold buffers, which the flow's fast-corner
 reading of the same register asks for, leave no room for that. The slew limit was
 met at every pin (worst 294 ps of 320).
+
+6. Port reference and spare hold
+================================
+
+Every stage reads the constraints right after loading its database, before any
+wire is loaded, and the sign-off helper then picks the reference register of the
+port delays from the clock tree's cell delays alone. On T-Y13's final database the
+flow's session chose ``u_ingress.g_entry[2].data[256]``. With the extracted wires
+loaded first, the same session picks ``u_slot_table.g_slot[0].dirty[9]``, and the
+flow's choice sits 9.0 ps before the mean at the slow corner and 11.7 ps before it
+at the fast one. Hold repair at the fast corner padded every input port by about
+that much.
+
+The table gives the mean clock arrival of the top's registers in three sessions
+of T-Y13's final database, each with both corners loaded.
+
+==========================================  ========  ========
+Session                                     SS ps     FF ps
+==========================================  ========  ========
+Constraints read before any wire            267.8     170.1
+Flow's own extraction, then constraints     514.3     342.4
+Sign-off's parasitics, then constraints     525.7     354.4
+==========================================  ========  ========
+
+The flow's extraction reads the clock about 2% faster than sign-off's, which
+stays open. Port registers lie within 33.3 ps of sign-off's mean at every corner
+(bound 37.0 ps), counted by a session on sign-off's own parasitics.
+
+Sign-off's timing of T-Y13 at each corner alone gave the fetch request inputs
+-15.4 ps of setup at SS and at least +10.3 ps of hold at FF, through six to eight
+hold buffers each. A buffer costs about 2.2 times its fast-corner delay at the slow
+corner, so the hold that the fast corner had to spare was worth over 20 ps there.
+
+Two changes followed:
+
+- Routed stages extract their wires before they read the constraints, as
+  sign-off does (``reference_on_wires`` in the top's settings).
+- The reroute stage takes hold buffers off failing setup paths from input ports
+  after the routed repair, where the hold slack through a buffer stays above the
+  routed hold margin with the buffer's own delay taken off, and routes the joined
+  nets again.
+
+T-Y14 loaded wires before the constraints in every stage behind the tree. It
+left one track of overflow at global route, at (576.3, 320.9) um in the fetch
+column, and ended at -21.2 ps on partition returns into the crossbar and slot gate
+enables. The fetch request inputs read -19.5 ps there with +16.9 ps of hold
+through six hold buffers. The removal step, run on T-Y14's routed repair, took 12
+hold buffers off and cleared the fetch inputs, but not the rest. T-Y15 changes
+only the routed stages, so it repeats T-Y13 through detailed routing.
+
+=======  =====================  ========  ========  =========  ========  =========  ==============
+Run      Stage                  WNS ps    TNS ps    Hold ps    Overflow  Markers    Clock slew ps
+=======  =====================  ========  ========  =========  ========  =========  ==============
+T-Y13    routed repair (eco)    -15.4     -29.8     +1.6       0         0          58.3
+T-Y13    final                  -1.1      -1.5      +1.4       0         0          58.3
+T-Y14    global route           -77.9     -5,782    +0.5       1         -          147.3
+T-Y14    final                  -21.2     -590.9    +1.8       1         0          60.5 (3 pins)
+T-Y15    routed repair (eco)    -3.1      -4.1      +1.7       0         0          n/r
+T-Y15    final                  +0.7      0         +1.7       0         0          60.9 (1 pin)
+=======  =====================  ========  ========  =========  ========  =========  ==============
+
+In T-Y15 the repair rounds of the ECO stage took 63 and then 12 spare hold buffers
+off failing setup paths, and the new removal step found no failing port path
+left. T-Y15 has 130,580 cells, of which 25,414 are hold buffers (T-Y13: 131,335 and
+26,039). One clock pin reads 60.9 ps of slew at the slow corner.
+
+Sign-off's timing check on T-Y15 (``--only slack,electrical``,
+runs/signoff/cbr_top_ty15.txt) passed the electrical check and read the fetch
+request inputs as met. Two ends were left, each short by less than a picosecond:
+
+::
+
+    setup SS       -0.72 ps  u_part2/fr_data[167]  ->  u_crossbar.g_input[2].data[167]
+    hold  FF       -0.06 ps  u_map_ctrl.g_bank[1].u_bank.write_flip[0]  ->  u_sram.u_macro/wd_in[10]
+                             (both modes)
+
+The first runs through seven SLVT inverters and buffers into an RVT register whose
+setup time, 43.6 ps, follows the 82 ps slew at its input. The second runs from an
+RVT register through one full adder into the SRAM, which asks for 50 ps of hold,
+and the routed repair had left it at +1.7 ps in the flow. The reroute stage now
+ends with two more steps (commit d9a3282). Cells on paths with under 10 ps of
+setup, the capturing register included, take the SLVT cell of the same footprint
+where the path gains and hold keeps its margin, which needs no new wires. Each hold
+end under the routed margin with setup to spare gets a buffer beside its pin, and
+only those buffers move in legalization. On T-Y15's ECO stage this made T-Y16: 22
+cells on SLVT and one delay buffer, at ``wd_in[10]`` of map bank 1.
+
+=======  =====================  ========  ========  =========  ========  =========  ==============
+Run      Stage                  WNS ps    TNS ps    Hold ps    Overflow  Markers    Clock slew ps
+=======  =====================  ========  ========  =========  ========  =========  ==============
+T-Y16    final                  +1.4      0         +3.0       0         0          60.9 (1 pin)
+=======  =====================  ========  ========  =========  ========  =========  ==============
+
+The pin over 60 ps is the clock pin of map bank 2's buffer gate
+(``u_map_ctrl.g_bank[2].u_bank.u_buffer_gate.u_icg/CLK``), at the slow corner.
