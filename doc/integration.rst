@@ -51,7 +51,7 @@ like their other inputs.
 
 The clock reaches the partitions' registers through the top's tree and then
 each partition's own tree from its ``clk`` pin. The arrival at register clock
-pins in the flat timing of the hand-off (top T-Y13 with partition R9) is given
+pins in the flat timing of the hand-off (top T-Y16 with partition R9) is given
 below, earliest early to latest late. The east partitions, ``u_part1`` and
 ``u_part3``, are clocked about 44 ps later than the west ones by two buffers at
 their clock pins.
@@ -61,7 +61,7 @@ Corner      Top registers       Partition           Partition alone
                                 registers, flat     (from its pin)
 ==========  ==================  ==================  ==================
 SS          447.4 to 587.9 ps   468.8 to 630.7 ps   196.6 to 275.0 ps
-FF          294.7 to 396.5 ps   310.5 to 418.0 ps   118.2 to 172.6 ps
+FF          294.7 to 396.6 ps   310.5 to 418.0 ps   118.2 to 172.6 ps
 ==========  ==================  ==================  ==================
 
 2. Obligations of the neighbours
@@ -199,12 +199,14 @@ total                                                             680   554
 The top's constraints set no delay at the partition's pins. The top times each
 partition by its timing view, whose arcs hold the partition's side, and the
 flat timing across both levels checks the sum of both sides on every channel.
-On the hand-off's layouts (top T-Y13 with partition R9) flat timing misses setup
-at SS by 35.6 ps on 804 ends, 803 of them the top's fetch request inputs, whose
-port delays count from the flat mean clock arrival. Across the boundary the
-worst end is a scan input into ``u_part0`` (-13.0 ps), and inside the partitions
-setup is met by 25.8 ps. Hold is met flat at SS by 7.4 ps and missed at FF by
-0.5 ps on one scan input into ``u_part2``.
+On the hand-off's layouts (top T-Y16 with partition R9) flat timing misses setup
+at SS by 19.3 ps on 116 ends, every one at a top port. The worst are fetch
+request inputs (``fch1_req_version[1]`` at -19.3 ps), whose port delays count
+from the flat mean clock arrival. That mean is 536.9 ps at SS, against 514.4 ps
+for the top alone, which meets the same ports by 1.9 ps. Setup is met across the
+boundary by 13.2 ps and inside the partitions by 25.8 ps. Hold is met flat in
+both modes, by 10.4 ps at SS and by 1.3 ps at FF on a fetch return output
+(``fch1_ret_data[468]``).
 
 6. Supply
 =========
@@ -252,9 +254,12 @@ Level      Share  At 0.70V  Measured                    Run
 partition  1%     7 mV      0.87%                       R9, whole sign-off run
 top        2%     14 mV     1.59% ``VDD`` (11.1 mV),    T-Y13, spread drop check
                             1.87% ``VSS`` (13.1 mV)
-both       3%     21 mV     2.46% ``VDD``, 2.74%        sum of the two
+both       3%     21 mV     2.46% ``VDD``, 2.74%        sum of R9 and T-Y13
                             ``VSS``
 =========  =====  ========  ==========================  ========================
+
+The top's drop has not been measured on T-Y16, the top run of the hand-off, so
+the top's row and the sum give the figures of T-Y13.
 
 The partition's share runs from its M6 pins to its cells, and the top's from
 the feed points to the partitions' M6 pins and the top's own cells. The
@@ -285,36 +290,36 @@ from the ECO's databases, with its flat timing (``make flat-timing-eco``).
 ``make handoff-case`` plants faults in copies of the set, and every check must
 fail them.
 
-The set described here was built from partition run R9 and top run T-Y13.
+The set described here was built with the layouts held, from partition run R9
+and top run T-Y16 (the flow of commit d9a3282).
 
 7.2 Contents
 ------------
 
-The set holds the views below. Sizes are those of the R9 and T-X3 set; the
-T-Y13 set differs by under 4%.
+The set holds the views below, with the sizes of the R9 and T-Y16 set.
 
 ==============================  =========================  =================================  ========
 File                            View                       Made by                            Size
 ==============================  =========================  =================================  ========
 ``gds/cbr_part.gds``            partition layout           the flow's stream of the final     94 MB
                                                            DEF with the kit's cell layouts
-``gds/cbr_top.gds``             top layout, with the       the same, with the partition's     575 MB
+``gds/cbr_top.gds``             top layout, with the       the same, with the partition's     556 MB
                                 partition placed four      GDS in each placement
                                 times
 ``lef/cbr_part.lef``            partition abstract         abstract of the placed partition,  0.2 MB
                                                            M1 to M6 blocked over the outline
-``lib/cbr_part_CORNER.lib``     partition timing at SS,    timing model of the routed and     3.3 MB
-                                TT and FF                  extracted partition, one session   each
-                                                           a corner, with no input driver
+``lib/cbr_part_CORNER.lib``     partition timing at SS,    timing model of the routed and     3.2 to
+                                TT and FF                  extracted partition, one session   3.3 MB
+                                                           a corner, with no input driver     each
 ``netlist/LEVEL.v``             netlist of each level      the final stage of each level      11 MB,
-                                                                                              135 MB
+                                                                                              134 MB
 ``spef/LEVEL_CORNER.spef``      parasitics of each level   extraction of the final database   57 MB,
-                                at SS, TT and FF           with the kit's rules, one session  167 MB
+                                at SS, TT and FF           with the kit's rules, one session  163 MB
                                                            a corner                           each
 ``sdc/LEVEL.MODE.sdc``          effective constraints of   the timing tool on the final       0.6 to
                                 each level in func and     database at SS, from the           0.8 MB
                                 shift                      committed constraints
-``constraints/LEVEL.MODE.sdc``  constraints as committed   copies                             7 kB
+``constraints/LEVEL.MODE.sdc``  constraints as committed   copies                             6.2 kB
                                                                                               at most
 ``budgets/cbr_part.MODE.txt``   partition port budgets,    read from the effective            98 kB
                                 one row a port             constraints                        each
@@ -344,14 +349,14 @@ alone beside them (``part_*`` and ``top_*``).
 ----------
 
 Every view is checked before the manifest lists it. The checks and their
-results on the R9 and T-Y13 set are listed below.
+results on the R9 and T-Y16 set are listed below.
 
 =============  =============================================  ==========================
-Check          What is compared                               Result on R9 and T-Y13
+Check          What is compared                               Result on R9 and T-Y16
 =============  =============================================  ==========================
 read-back      netlist, SS parasitics and effective           equal in all 4 sessions
-               constraints of each level and mode, read in a  (top func: setup -13.49,
-               new session, against the final database with   hold +11.83 ps, 2
+               constraints of each level and mode, read in a  (top func: setup +1.93,
+               new session, against the final database with   hold +10.38 ps, 2
                the committed constraints: worst and total     endpoints bounded by
                slack, drivers without parasitics,             ``set_max_delay`` alone)
                unconstrained endpoints
@@ -372,8 +377,8 @@ GDS            one top cell each, outlines against the        all match, 4 place
                partition cell in the top against the
                partition's GDS (shapes by layer, instances
                by cell)
-flat timing    the run's verdicts and its reports present     func SS setup -35.6 ps
-                                                              and FF hold -0.5 ps,
+flat timing    the run's verdicts and its reports present     func SS setup -19.3 ps
+                                                              on 116 ends, open and
                                                               listed as pending, every
                                                               other verdict passes
 =============  =============================================  ==========================
@@ -391,8 +396,9 @@ again.
 
 The hand-off checks leave out the items below.
 
-- DRC and LVS of the hand-off GDS. They are part of each level's sign-off run
-  (R9 passed its whole run; for T-Y13 see the README).
+- DRC and LVS of the hand-off GDS. They are part of each level's sign-off run.
+  R9 passed its whole run, and the top's whole run on T-Y16 had not ended when
+  this set was described.
   The GDS check compares outlines, placements and counts, not geometry.
 - The kit ships no layout for its SRAMs, so the GDS does not contain their
   contents.
@@ -430,7 +436,9 @@ follow the transfer of the draw's last fetch request (section 2.2).
 
 The ECO's set is built with ``make handoff HANDOFF_ECO=1``. Its figures (kept
 instances, slack of both levels and flat timing in every mode at both corners)
-are given here once that set has been built and checked.
+are given here once that set has been built and checked. It was not built on
+T-Y16, whose top on the ECO partition is not closed (the README, section 1.3),
+so none of these figures was measured on T-Y16.
 
 10. Known limitations
 =====================
