@@ -12,6 +12,9 @@ read_db $start_db
 tool_settings
 read_corners $settings(corners)
 bar_cells
+if {[info exists settings(reference_on_wires)] && $settings(reference_on_wires)} {
+  extract_wires
+}
 read_constraints
 set_propagated_clock [all_clocks]
 set_wire_values
