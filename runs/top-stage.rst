@@ -224,7 +224,8 @@ The pin over 60 ps is the clock pin of map bank 2's buffer gate
 
 Flat timing of T-Y16 with the R9 partitions (``make flat-timing``) meets hold in
 every mode and corner (+1.3 ps at FF, where T-Y13 read -0.5 ps). Setup at SS
-misses by 19.3 ps on 116 fetch request inputs (T-Y13: -35.6 ps on 804 ends),
+misses by 19.3 ps on 116 ends behind the top's ports, the worst of them fetch
+request inputs (T-Y13: -35.6 ps on 804 ends),
 because flat timing counts the port delays from the mean arrival over the
 partitions' registers too (536.9 ps, against 514.4 ps for the top's own). The top
 alone reads +1.9 ps on the same netlist, and paths across the boundary +13.2 ps.
