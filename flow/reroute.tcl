@@ -132,6 +132,8 @@ proc swap_to_slvt {cell end setup_margin hold_margin} {
     replace_cell $cell $master
     return 0
   }
+  puts [format "SLVT: %s %s, %s %.1f to %.1f ps" [get_full_name $cell] $master [get_full_name $end] \
+    $before [get_property $end slack_max]]
   return 1
 }
 

@@ -213,8 +213,9 @@ set settings(routed_hold_margin) 4
 # the same database (run T-Y12R).
 set settings(routed_setup_margin) 20
 
-# Paths under this setup slack at the end of the reroute stage take SLVT cells
-set settings(swap_setup_margin) 10
+# Paths under this setup slack at the end of the reroute stage take SLVT cells. At 10
+# ps, sign-off still read a partition return into the crossbar at -0.7 ps (T-Y16).
+set settings(swap_setup_margin) 25
 
 # Delay cell at hold ends that the routed repair leaves under its margin
 set settings(hold_end_buffer)   BUFx2_ASAP7_75t_R
