@@ -77,4 +77,5 @@ T-Y13     top        top-stage        final          -1.1      -1.5        1.4  
 T-Y14     top        top-stage        final          -21.2     -590.9      1.8     1         0      154,155  130,981
 T-Y15     top        top-stage        final          +0.7      0           1.7     0         0      153,823  130,580
 T-Y16     top        top-stage        final          +1.4      0           3.0     0         0      153,823  130,581
+T-Y17     top        top-stage        final          +1.5      0           3.0     0         0      153,823  130,581
 ========  =========  ===============  =============  ========  ==========  ======  ========  =====  =======  =======

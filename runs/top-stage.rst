@@ -229,3 +229,40 @@ request inputs (T-Y13: -35.6 ps on 804 ends),
 because flat timing counts the port delays from the mean arrival over the
 partitions' registers too (536.9 ps, against 514.4 ps for the top's own). The top
 alone reads +1.9 ps on the same netlist, and paths across the boundary +13.2 ps.
+
+7. Whole run of T-Y16
+=====================
+
+The top's whole sign-off run on T-Y16 (runs/signoff/cbr_top.txt) ran alone on 4
+cores beside a few short checks. Its timing check found one end short:
+
+::
+
+    setup SS  -0.72 ps  u_part2/fr_data[167]  ->  u_crossbar.g_input[2].data[167]   (RVT register)
+
+Hold now passes at every corner and in both modes, and the fetch request inputs
+meet setup. The failing end is the same as on T-Y15. The flow reads it at +21.6
+ps, so the SLVT step, which looked only at paths under 10 ps, left it alone. The
+flow and sign-off differ by up to 22 ps on these long returns from the partitions.
+The routes are seven inverters and buffers long across the east column, and the
+flow's extraction reads the clock about 2% faster, as in section 6.
+
+T-Y17 raises the step's margin to 25 ps (commit e829c17). From T-Y16's ECO stage,
+1,284 cells then take their SLVT twin, among them the capturing register of the
+failing end, whose path goes from +21.6 to +38.0 ps in the flow. The wires and the
+placement are those of T-Y16. T-Y17 reads setup +1.5 ps, hold +3.0 ps at FF, SLVT
+32.4% (limit 35%) and the same clock slew.
+
+=======  =====================  ========  ========  =========  ========  =========  ==============
+Run      Stage                  WNS ps    TNS ps    Hold ps    Overflow  Markers    Clock slew ps
+=======  =====================  ========  ========  =========  ========  =========  ==============
+T-Y17    final                  +1.5      0         +3.0       0         0          60.9 (1 pin)
+=======  =====================  ========  ========  =========  ========  =========  ==============
+
+Sign-off's timing check on T-Y17 alone (``--only slack``,
+runs/signoff/cbr_top_ty17.txt) passed all 36 items, with setup +0.24 ps at SS
+(update data into ``u_part3``) and hold +1.25 ps at FF. Flat timing of T-Y17
+meets hold everywhere (+1.4 ps at FF) and misses setup by 21.1 ps at SS on 31
+ends behind the fetch request ports, against the flat mean as in section 6. The
+rest of the whole run was made on T-Y16 only; T-Y17's other checks are to be
+repeated in its own whole run.
