@@ -51,7 +51,7 @@ like their other inputs.
 
 The clock reaches the partitions' registers through the top's tree and then
 each partition's own tree from its ``clk`` pin. The arrival at register clock
-pins in the flat timing of the hand-off (top T-Y16 with partition R9) is given
+pins in the flat timing of the hand-off (top T-Y17 with partition R9) is given
 below, earliest early to latest late. The east partitions, ``u_part1`` and
 ``u_part3``, are clocked about 44 ps later than the west ones by two buffers at
 their clock pins.
@@ -199,13 +199,13 @@ total                                                             680   554
 The top's constraints set no delay at the partition's pins. The top times each
 partition by its timing view, whose arcs hold the partition's side, and the
 flat timing across both levels checks the sum of both sides on every channel.
-On the hand-off's layouts (top T-Y16 with partition R9) flat timing misses setup
-at SS by 19.3 ps on 116 ends, every one at a top port. The worst are fetch
-request inputs (``fch1_req_version[1]`` at -19.3 ps), whose port delays count
+On the hand-off's layouts (top T-Y17 with partition R9) flat timing misses setup
+at SS by 21.1 ps on 31 ends, every one at a top port. The worst are fetch
+request inputs (``fch1_req_version[1]`` at -21.1 ps), whose port delays count
 from the flat mean clock arrival. That mean is 536.9 ps at SS, against 514.4 ps
-for the top alone, which meets the same ports by 1.9 ps. Setup is met across the
+for the top alone, which meets the same ports by 2.2 ps. Setup is met across the
 boundary by 13.2 ps and inside the partitions by 25.8 ps. Hold is met flat in
-both modes, by 10.4 ps at SS and by 1.3 ps at FF on a fetch return output
+both modes, by 5.4 ps at SS and by 1.4 ps at FF on a fetch return output
 (``fch1_ret_data[468]``).
 
 6. Supply
@@ -291,12 +291,12 @@ from the ECO's databases, with its flat timing (``make flat-timing-eco``).
 fail them.
 
 The set described here was built with the layouts held, from partition run R9
-and top run T-Y16 (the flow of commit d9a3282).
+and top run T-Y17 (the flow of commit e829c17).
 
 7.2 Contents
 ------------
 
-The set holds the views below, with the sizes of the R9 and T-Y16 set.
+The set holds the views below, with the sizes of the R9 and T-Y17 set.
 
 ==============================  =========================  =================================  ========
 File                            View                       Made by                            Size
@@ -349,14 +349,14 @@ alone beside them (``part_*`` and ``top_*``).
 ----------
 
 Every view is checked before the manifest lists it. The checks and their
-results on the R9 and T-Y16 set are listed below.
+results on the R9 and T-Y17 set are listed below.
 
 =============  =============================================  ==========================
-Check          What is compared                               Result on R9 and T-Y16
+Check          What is compared                               Result on R9 and T-Y17
 =============  =============================================  ==========================
 read-back      netlist, SS parasitics and effective           equal in all 4 sessions
-               constraints of each level and mode, read in a  (top func: setup +1.93,
-               new session, against the final database with   hold +10.38 ps, 2
+               constraints of each level and mode, read in a  (top func: setup +2.21,
+               new session, against the final database with   hold +5.40 ps, 2
                the committed constraints: worst and total     endpoints bounded by
                slack, drivers without parasitics,             ``set_max_delay`` alone)
                unconstrained endpoints
@@ -377,8 +377,8 @@ GDS            one top cell each, outlines against the        all match, 4 place
                partition cell in the top against the
                partition's GDS (shapes by layer, instances
                by cell)
-flat timing    the run's verdicts and its reports present     func SS setup -19.3 ps
-                                                              on 116 ends, open and
+flat timing    the run's verdicts and its reports present     func SS setup -21.1 ps
+                                                              on 31 ends, open and
                                                               listed as pending, every
                                                               other verdict passes
 =============  =============================================  ==========================
@@ -435,19 +435,19 @@ instances keep their master and location. At the ports, a draw's done may then
 follow the transfer of the draw's last fetch request (section 2.2).
 
 The ECO's set is built with ``make handoff HANDOFF_ECO=1``. Built from the ECO
-partition (run E1, 98.55% of its placed instances kept) and top T-Y16 on the
+partition (run E1, 98.55% of its placed instances kept) and top T-Y17 on the
 ECO's views, it passes every check of section 7.3. The table gives its slack.
 
 ===========================  ==============  ==============
 Figure                       Setup, SS       Hold
 ===========================  ==============  ==============
 ECO partition, read back     +15.00 ps       +15.79 ps (SS)
-top on the ECO views         +0.30 ps        +10.38 ps (SS)
-flat, functional mode        -22.3 ps        +0.3 ps (FF)
-flat, shift mode             +472.9 ps       +0.3 ps (FF)
+top on the ECO views         +0.30 ps        +5.40 ps (SS)
+flat, functional mode        -22.2 ps        +0.5 ps (FF)
+flat, shift mode             +472.9 ps       +0.5 ps (FF)
 ===========================  ==============  ==============
 
-Flat setup at SS misses by 22.3 ps on 186 ends on paths from the top's ports, for
+Flat setup at SS misses by 22.2 ps on 31 ends on paths from the top's ports, for
 the reason given in section 5, and is listed as open with the design's own flat
 timing.
 

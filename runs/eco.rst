@@ -311,3 +311,44 @@ the ECO layouts misses setup at SS by 36.6 ps on 849 ends and hold at FF by
   the probe's cycles are what show it.
 - Hold at sign-off has 0.9 ps in hand.
 - Flat timing across both levels misses as listed in section 9.
+
+11. Top T-Y17 on the ECO partition
+==================================
+
+T-Y17 put 1,284 cells of T-Y16 on their SLVT twin (runs/top-stage.rst), so the
+top's ECO stage and both hand-off sets were made again from it on 2026-12-26.
+``make eco-top`` also ran the partition's ECO stages again, whose inputs make
+took as newer; the partition's final DEF came out with the same MD5 digest as
+before (``5ddb7d74``), so E1 stands as it was. The top's ECO stage printed:
+
+::
+
+    ECO top: SS setup 1.5 ps on the start's views, 0.3 ps on the ECO's
+    ECO top: SS hold 5.4 ps on the start's views, 5.4 ps on the ECO's
+    ECO top: FF setup 102.1 ps on the start's views, 102.1 ps on the ECO's
+    ECO top: FF hold 3.0 ps on the start's views, 3.0 ps on the ECO's
+    ECO top: no end fails worse than before, so the routed top is kept as it is
+
+The whole ``make eco-top`` took 10 minutes. Both hand-off sets were then built
+with the layouts held, in 4 minutes each, and every check of both passed. Flat
+timing figures:
+
+===============================  ===============  ===============
+Figure                           T-Y17 with R9    T-Y17 with E1
+===============================  ===============  ===============
+setup, func, SS (all ends)       -21.1 ps, 31     -22.2 ps, 31
+                                 ends             ends
+setup across the boundary, SS    +13.2 ps         +1.7 ps
+setup inside the partitions, SS  +25.8 ps         +15.0 ps
+hold, func, FF                   +1.4 ps          +0.5 ps
+hold, func, SS                   +5.4 ps          +5.4 ps
+setup, shift, SS                 +472.9 ps        +472.9 ps
+===============================  ===============  ===============
+
+Every failing end in both sets is a path from a top port into the fetch ports'
+registers (``fch1_req_version[1]`` worst), counted from the flat mean clock
+arrival, as in signoff/pending. Across the boundary the ECO's worst path is the
+partition's ``fr_valid`` register into a crossbar clock gate's enable
+(``u_part0/u_return.fr_valid`` to ``u_crossbar.g_input[0].u_gate.u_icg/ENA``):
+the path keeps 1.7 ps. Inside the ECO partition flat setup keeps 15.0 ps, as in
+its own read-back (+15.00 ps).
