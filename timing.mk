@@ -195,3 +195,26 @@ ir-spread-case:
 	@echo "ir_spread failed the sum bar and the top's bar alone on both nets, as it must"
 
 .PHONY: ir-spread ir-spread-case
+
+# ----------------------------------------------------------------------------
+# Port window report
+# ----------------------------------------------------------------------------
+# Setup at SS and hold at FF of the top alone on the paths from the fetch request
+# inputs, with their hold buffers, against the later reference of flat timing. A report
+# for the flat setup row of signoff/pending, not a check. It reads the top's parasitics
+# and the figures of make flat-timing, so that runs first.
+PORT_WINDOW_OUT     ?= $(FLAT_OUT)/port_window
+PORT_WINDOW_PATTERN ?= fch*_req_*
+
+port-window:
+	@mkdir -p $(PORT_WINDOW_OUT)
+	for corner in SS FF; do \
+	  $(call flat_inputs_top,func) FLAT_STEP=top FLAT_MODE=func FLAT_CORNER=$$corner FLAT_OUT=$(PORT_WINDOW_OUT) \
+	  FLAT_PORT_WINDOW=$(PORT_WINDOW_OUT)/top_func_$$corner.tsv FLAT_PORT_PATTERN='$(PORT_WINDOW_PATTERN)' \
+	  $(call place_route,scripts/flat_timing.tcl,$(PORT_WINDOW_OUT)/top_func_$$corner.log) \
+	  || { tail -3 $(PORT_WINDOW_OUT)/top_func_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/port_window.py --ss $(PORT_WINDOW_OUT)/top_func_SS.tsv --ff $(PORT_WINDOW_OUT)/top_func_FF.tsv \
+	  --top-ss $(FLAT_OUT)/top_func_SS.txt --flat-ss $(FLAT_OUT)/flat_func_SS.txt | tee $(PORT_WINDOW_OUT)/report.txt
+
+.PHONY: port-window

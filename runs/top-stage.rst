@@ -266,3 +266,45 @@ meets hold everywhere (+1.4 ps at FF) and misses setup by 21.1 ps at SS on 31
 ends behind the fetch request ports, against the flat mean as in section 6. The
 rest of the whole run was made on T-Y16 only; T-Y17's other checks are to be
 repeated in its own whole run.
+
+8. Flat setup at the fetch request ports
+========================================
+
+Flat timing counts the top's port delays from the mean clock arrival over every
+register, the partitions' included, which is 22.5 ps later at SS than the mean
+over the top's own registers (536.9 against 514.4 ps; 13.4 ps later at FF). Paths
+from the input ports then lose 22.5 ps of setup at SS, and gain hold at FF.
+``make port-window`` (scripts/port_window.tcl and scripts/port_window.py, a report
+and not a check) times the top alone on T-Y17 at SS and at FF, and lists for each
+path from a fetch request input its setup at SS, its hold at FF and its hold
+buffers. A hold buffer taken off gains its late delay at SS (15 to 29 ps) and
+costs its early delay at FF (7 to 12 ps). The report asks whether taking buffers
+off could give a path the 22.5 ps of setup that the flat reference takes while
+hold at FF keeps the routed repair's 4 ps margin. Its lines on T-Y17
+(2026-12-26), the first five and the summary:
+
+::
+
+    Flat reference later than the top's own at SS by 22.5 ps; hold margin 4.0 ps at FF
+    port                 end                                 setup SS  hold FF  window buffers  best trade
+    fch1_req_version[1]  u_fetch_port1.port_request[7]/D         +2.2    +10.3    12.5       6  0 off (short)
+    fch1_req_version[3]  u_fetch_port1.port_request[9]/D         +2.9     +6.9     9.8       5  0 off (short)
+    fch1_req_version[2]  u_fetch_port1.port_request[8]/D         +6.5    +12.2    18.7       7  0 off (short)
+    fch1_req_version[4]  u_fetch_port1.port_request[10]/D        +6.5    +11.9    18.4       7  0 off (short)
+    fch1_req_line[5]     u_fetch_port1.port_request[5]/D         +7.1    +12.8    19.9       7  0 off (short)
+    27 paths short of the flat reference; 2 of them could meet it by taking hold buffers off
+    with hold at FF kept at 4.0 ps or more
+
+Setup at SS and hold at FF together leave these paths a window of 9.8 to 25.1 ps,
+while the flat reference alone takes 22.5 ps of it. The hold buffers are needed:
+at FF the paths keep 3.8 to 13.4 ps of hold with them. The input ports carry a
+maximum delay of 0.48 ns and a minimum of 0 (the specification's port budgets),
+and the port buffer chain's spread from FF to SS uses the rest of the window. Only
+the two valid inputs could be traded into the flat reference. A later clock at
+the capturing registers trades setup at SS against hold at FF at about 1.5 to 1
+(the tree's mean insertion delay, 514.4 ps at SS against 342.4 ps at FF); by the
+same sum over the report's figures it would bring one more path, and no other,
+to the flat reference with 4 ps of hold. Neither was built. The flat setup row in
+signoff/pending stays open with this cause: closing it needs the budgets of these
+ports, or the reference that flat timing counts them from, to be settled in the
+specification.

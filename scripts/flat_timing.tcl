@@ -122,6 +122,12 @@ set_propagated_clock [all_clocks]
 # level's own file is read again
 read_spef [lindex $spefs 0]
 
+# A session for the port window report (scripts/port_window.tcl) stops here
+if {[info exists ::env(FLAT_PORT_WINDOW)]} {
+  source scripts/port_window.tcl
+  exit
+}
+
 # ----------------------------------------------------------------------------
 # Annotation
 # ----------------------------------------------------------------------------
