@@ -199,6 +199,12 @@ $(ECO_TOP_BUILD)/10_final.gds: $(ECO_TOP_BUILD)/10_final.odb $(ECO_BUILD)/10_fin
 	STREAM_DEF=$(@D)/10_final.def STREAM_GDS=$@ STREAM_TOP=cbr_top STREAM_BLOCKS="$(ECO_BUILD)/10_final.gds" \
 	STREAM_LEFS="$(ECO_BUILD)/views/cbr_part.lef" $(call stream_layout,flow/stream.py,$(@D)/logs/10_final_gds.log)
 
-eco-top: $(ECO_TOP_BUILD)/10_final.gds
+# The top's RTL and synthesis are those of the frozen top, whose netlist the ECO
+# sign-off configuration names beside the ECO layout
+$(ECO_TOP_BUILD)/1_synth.v: $(ECO_TOP_START)/1_synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco-top: $(ECO_TOP_BUILD)/10_final.gds $(ECO_TOP_BUILD)/1_synth.v
 
 .PHONY: eco-top
