@@ -252,19 +252,16 @@ corner where sign-off judges the drop.
 Level      Share  At 0.70V  Measured                    Run
 =========  =====  ========  ==========================  ========================
 partition  1%     7 mV      0.87%                       R9, whole sign-off run
-top        2%     14 mV     1.59% ``VDD`` (11.1 mV),    T-Y13, spread drop check
+top        2%     14 mV     1.59% ``VDD`` (11.1 mV),    T-Y17, spread drop check
                             1.87% ``VSS`` (13.1 mV)
-both       3%     21 mV     2.46% ``VDD``, 2.74%        sum of R9 and T-Y13
+both       3%     21 mV     2.46% ``VDD``, 2.74%        sum of R9 and T-Y17
                             ``VSS``
 =========  =====  ========  ==========================  ========================
-
-The top's drop has not been measured on T-Y16, the top run of the hand-off, so
-the top's row and the sum give the figures of T-Y13.
 
 The partition's share runs from its M6 pins to its cells, and the top's from
 the feed points to the partitions' M6 pins and the top's own cells. The
 sign-off drop analysis of the top loads each partition at one point at its
-centre, and on T-X3 it read 6.04% on ``VDD`` and 5.83% on ``VSS``. The spread
+centre, and on T-Y17 it read 6.05% on ``VDD`` and 5.83% on ``VSS``. The spread
 drop check (``make ir-spread``) feeds each partition over all its supply pin
 vias and stands in for it. The difference stays listed as a limitation of the
 sign-off tool.
@@ -397,8 +394,8 @@ again.
 The hand-off checks leave out the items below.
 
 - DRC and LVS of the hand-off GDS. They are part of each level's sign-off run.
-  R9 passed its whole run, and the top's whole run on T-Y16 had not ended when
-  this set was described.
+  R9 passed its whole run, and the top's whole run on T-Y17 passed both (its
+  verdict is open only on the drop analysis's 'tool:' row).
   The GDS check compares outlines, placements and counts, not geometry.
 - The kit ships no layout for its SRAMs, so the GDS does not contain their
   contents.

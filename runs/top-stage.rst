@@ -308,3 +308,29 @@ to the flat reference with 4 ps of hold. Neither was built. The flat setup row i
 signoff/pending stays open with this cause: closing it needs the budgets of these
 ports, or the reference that flat timing counts them from, to be settled in the
 specification.
+
+9. Whole run of T-Y17
+=====================
+
+The whole sign-off run of T-Y17 (``signoff run signoff/cbr_top.toml -j 5
+--record``) started at 07:40 UTC on 2026-12-26 and ended after 3 hours 28 minutes,
+with a peak of 28.8 GB. Only short checks ran beside it (the top's ECO stage, the
+hand-off sets, scan shift and layout metrics). Its verdict:
+
+::
+
+    SIGNOFF OPEN cbr_top (not signed off): 28 passed; open: ir; not applicable:
+    frozen, antenna, rebuilt, faults, record
+
+Slack passed all 36 items (setup +0.237 ps, hold +1.25 ps), and clocks,
+electrical, routing, DRC, LVS, sdc, constrained and exceptions passed; T-Y16's
+run had not reached the last five. The drop analysis reads 6.05% on ``VDD`` and
+5.83% on ``VSS`` with each partition loaded at one point, the same as on T-Y16,
+and stays open under its 'tool:' row. ``make ir-spread`` on T-Y17, from the power
+of this run (551.8 mW in all), reads the top's own drop at 1.586% and 1.871% and
+the sum of both levels at 2.455% and 2.740%, and passes.
+
+Most of the run's time went to the constraint audits of the two modes at SS
+(func 08:52 to 09:37, shift 09:39 to about 10:20), each one timing session over
+every port, and the routing check's strips, which waited for them. The excerpt is
+runs/signoff/cbr_top.txt.
