@@ -113,7 +113,8 @@ signoff:
 	signoff run signoff/cbr_part_eco.toml -j $(SIGNOFF_JOBS) --record; part_eco=$$?; \
 	signoff run signoff/cbr_top_eco.toml -j $(SIGNOFF_JOBS) --record; top_eco=$$?; \
 	$(MAKE) -k flat-timing layout-metrics-cbr_part layout-metrics-cbr_top \
-	  scan-shift-cbr_part scan-shift-cbr_top reset-x ir-spread eco-kept eco-kept-case; own=$$?; \
+	  scan-shift-cbr_part scan-shift-cbr_top reset-x ir-spread eco-kept eco-kept-case \
+	  eco-top-frozen eco-top-frozen-case; own=$$?; \
 	$(MAKE) handoff; handoff=$$?; \
 	$(MAKE) handoff HANDOFF_ECO=1; handoff_eco=$$?; \
 	test $$part -eq 0 -a $$top -eq 0 -a $$eco -eq 0 -a $$part_eco -eq 0 -a $$top_eco -eq 0 \

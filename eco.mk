@@ -207,4 +207,21 @@ $(ECO_TOP_BUILD)/1_synth.v: $(ECO_TOP_START)/1_synth.v
 
 eco-top: $(ECO_TOP_BUILD)/10_final.gds $(ECO_TOP_BUILD)/1_synth.v
 
-.PHONY: eco-top
+# The top's own layout keeps outline, pins and ports. It stands in for the sign-off
+# command's frozen check at the top, which stops when the ECO leaves the top's DEF
+# unchanged (signoff/pending, cbr_top_eco:frozen). The planted case moves one pin.
+eco-top-frozen: $(ECO_TOP_BUILD)/10_final.odb scripts/eco_top_frozen.py
+	@python3 scripts/eco_top_frozen.py --start $(ECO_TOP_START)/10_final.def --eco $(ECO_TOP_BUILD)/10_final.def \
+	  > $(ECO_TOP_BUILD)/reports/eco_top_frozen.txt; status=$$?; cat $(ECO_TOP_BUILD)/reports/eco_top_frozen.txt; exit $$status
+
+eco-top-frozen-case: scripts/eco_top_frozen.py tests/cases/move_pin.py
+	@mkdir -p $(BUILD)/cases
+	python3 tests/cases/move_pin.py $(ECO_TOP_START)/10_final.def $(BUILD)/cases/eco_top_moved_pin.def
+	@python3 scripts/eco_top_frozen.py --start $(ECO_TOP_START)/10_final.def --eco $(BUILD)/cases/eco_top_moved_pin.def \
+	  > $(BUILD)/cases/eco_top_frozen.log; status=$$?; cat $(BUILD)/cases/eco_top_frozen.log; \
+	if [ $$status -eq 0 ]; then echo "eco_top_frozen passed the layout with a moved pin"; exit 1; fi; \
+	grep -q "^FAIL  eco_top_frozen/pins  1 pins" $(BUILD)/cases/eco_top_frozen.log \
+	  || { echo "eco_top_frozen failed the case, but not on the moved pin"; exit 1; }; \
+	echo "eco_top_frozen failed the layout with one pin moved, as it must"
+
+.PHONY: eco-top eco-top-frozen eco-top-frozen-case
