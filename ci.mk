@@ -114,7 +114,7 @@ signoff:
 	signoff run signoff/cbr_top_eco.toml -j $(SIGNOFF_JOBS) --record; top_eco=$$?; \
 	$(MAKE) -k flat-timing layout-metrics-cbr_part layout-metrics-cbr_top \
 	  scan-shift-cbr_part scan-shift-cbr_top reset-x ir-spread eco-kept eco-kept-case \
-	  eco-top-frozen eco-top-frozen-case; own=$$?; \
+	  eco-top-frozen eco-top-frozen-case ir-spread-eco; own=$$?; \
 	$(MAKE) handoff; handoff=$$?; \
 	$(MAKE) handoff HANDOFF_ECO=1; handoff_eco=$$?; \
 	test $$part -eq 0 -a $$top -eq 0 -a $$eco -eq 0 -a $$part_eco -eq 0 -a $$top_eco -eq 0 \

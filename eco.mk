@@ -224,4 +224,11 @@ eco-top-frozen-case: scripts/eco_top_frozen.py tests/cases/move_pin.py
 	  || { echo "eco_top_frozen failed the case, but not on the moved pin"; exit 1; }; \
 	echo "eco_top_frozen failed the layout with one pin moved, as it must"
 
-.PHONY: eco-top eco-top-frozen eco-top-frozen-case
+# The spread drop check on the ECO top, from the ECO runs of both levels; it stands in
+# for the sign-off drop analysis there as at the frozen top (cbr_top_eco:ir)
+ir-spread-eco:
+	$(MAKE) --no-print-directory ir-spread IR_SIGNOFF_TOP=$(BUILD)/signoff/cbr_top_eco \
+	  IR_SIGNOFF_PART=$(BUILD)/signoff/cbr_part_eco IR_DB=$(ECO_TOP_BUILD)/10_final.odb \
+	  IR_OUT=$(TIMING_OUT)/ir_spread_eco TIMING_TOP_BUILD=$(ECO_TOP_BUILD)
+
+.PHONY: eco-top eco-top-frozen eco-top-frozen-case ir-spread-eco
