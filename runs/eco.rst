@@ -352,3 +352,40 @@ partition's ``fr_valid`` register into a crossbar clock gate's enable
 (``u_part0/u_return.fr_valid`` to ``u_crossbar.g_input[0].u_gate.u_icg/ENA``):
 the path keeps 1.7 ps. Inside the ECO partition flat setup keeps 15.0 ps, as in
 its own read-back (+15.00 ps).
+
+12. Sign-off of the top's ECO
+=============================
+
+The whole run of ``signoff/cbr_top_eco.toml`` on the ECO top of section 11 (with
+the ECO partition's views, GDS and sign-off report) was started at 11:16 UTC on
+2026-12-26 with ``-j 5 --record``. Its frozen check stopped at once:
+
+::
+
+    ERROR frozen       0 of 1 items passed, 373 s
+            error run: frozen.start is the final layout itself
+
+The ECO changes only the partition, and the top's ECO stage repaired nothing, so
+``build/cbr_top_eco/10_final.def`` is byte for byte the pre-ECO top's DEF (MD5
+``d427124a`` for both). The configuration's ``[frozen]`` table names the pre-ECO
+top as its start, as the ECO's rules ask, and the command will not judge a layout
+against itself. The check stands in ``signoff/pending`` under a 'tool:' row, and
+``make eco-top-frozen`` (scripts/eco_top_frozen.py) stands in for it. It compares
+the two DEFs' design name, die area and rows, and each pin's net, direction, use,
+shapes and place:
+
+::
+
+    PASS  eco_top_frozen/outline/design  kept
+    PASS  eco_top_frozen/outline/die area  kept
+    PASS  eco_top_frozen/outline/rows  kept
+    PASS  eco_top_frozen/ports  1910 pins in the start, 0 missing, 0 added, 0 with another net, direction or use
+    PASS  eco_top_frozen/pins  0 pins with other shapes or places
+    NOTE  eco_top_frozen  the two DEFs are identical (MD5 d427124a and d427124a)
+
+``make eco-top-frozen-case`` moves the clock pin one track in a copy, and the
+check fails it on the pins. The drop analysis of the ECO top has the top's
+'tool:' row. ``make ir-spread-eco``, from the power of this run and the ECO
+partition's run, reads the top's own drop at 1.600% on ``VDD`` and 1.871% on
+``VSS`` and the sum with the ECO partition's 0.870% at 2.470% and 2.741%, and
+passes.
