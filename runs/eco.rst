@@ -389,3 +389,21 @@ check fails it on the pins. The drop analysis of the ECO top has the top's
 partition's run, reads the top's own drop at 1.600% on ``VDD`` and 1.871% on
 ``VSS`` and the sum with the ECO partition's 0.870% at 2.470% and 2.741%, and
 passes.
+
+The run ended after 3 hours 29 minutes with ``SIGNOFF FAIL cbr_top_eco (not
+signed off): 28 passed; failed: frozen, levels``. Slack passed all 36 items (setup
++0.469 ps, hold +1.25 ps), and DRC, LVS, routing, clocks, electrical and sdc
+passed. Two checks failed:
+
+- frozen, as above. The pending 'tool:' row does not turn its error into an open
+  item.
+- levels: ``cbr_part: no run of its own has judged this GDS``. ``make eco-top``
+  of section 11 also streamed the ECO partition's GDS again. Its DEF came out
+  the same, but the new GDS file is not the one that E1's whole run judged. The
+  partition ECO's whole run must be repeated on the present GDS, and then the
+  top's. This was not done in this session.
+
+Because the partition's report was not taken, this run counted no power for the
+four partitions (power 154.0 mW in all, against 551.8 mW in the top's own run).
+Its drop analysis therefore passed with the partitions unloaded. That pass says
+nothing about the drop, and ``make ir-spread-eco`` remains the figure for it.

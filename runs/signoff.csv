@@ -45,3 +45,19 @@ cbr_top,setup_slack_ns,0.000237
 cbr_top,synth_cells,69239
 cbr_top,timed_endpoints,94952
 cbr_top,wire_length_um,2.94194e+06
+cbr_top_eco,bench_cycles,3274
+cbr_top_eco,bench_fetch_lines_per_cycle,2
+cbr_top_eco,bench_merges_per_cycle,1
+cbr_top_eco,cell_area_um2,19232.7
+cbr_top_eco,core_area_um2,246565
+cbr_top_eco,die_area_um2,255179
+cbr_top_eco,excepted_endpoints,800
+cbr_top_eco,exceptions,14
+cbr_top_eco,hold_slack_ns,0.00125
+cbr_top_eco,max_delays_ns,0.7407
+cbr_top_eco,period_ns,0.7407
+cbr_top_eco,power_mw,153.976
+cbr_top_eco,setup_slack_ns,0.000469
+cbr_top_eco,synth_cells,69239
+cbr_top_eco,timed_endpoints,94952
+cbr_top_eco,wire_length_um,2.94194e+06
