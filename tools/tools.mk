@@ -13,7 +13,9 @@ synthesize      = $(SYNTH_TOOL) tools/synth.tcl $(1) > $(2) 2>&1
 PNR_TOOL       := laypnr
 PNR_OPTIONS    := -threads $(THREADS) -no_splash -no_init -exit
 PNR_HOOKS      := tools/pnr_hooks.tcl
-place_route     = FLOW_TOOL_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) $(PNR_OPTIONS) -log $(2) $(1) > /dev/null
+# A failing session prints the end of its log, so that a CI log shows the cause
+place_route     = FLOW_TOOL_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) $(PNR_OPTIONS) -log $(2) $(1) > /dev/null \
+                  || { echo "$(PNR_TOOL) $(1) failed, the end of $(2):"; tail -n 20 $(2); false; }
 
 # Layout stream, merge and pictures, on KLayout scripts
 STREAM_TOOL    := klayout
