@@ -407,3 +407,28 @@ Because the partition's report was not taken, this run counted no power for the
 four partitions (power 154.0 mW in all, against 551.8 mW in the top's own run).
 Its drop analysis therefore passed with the partitions unloaded. That pass says
 nothing about the drop, and ``make ir-spread-eco`` remains the figure for it.
+
+13. Both ECO runs again, on one GDS
+===================================
+
+The partition ECO's whole run was repeated on the GDS that ``make eco-top``
+streamed on 2026-12-26 (MD5 ``4c051fb4``), started at 15:31 UTC with
+``signoff run signoff/cbr_part_eco.toml -j 5 --record``. It ended after 1,719 s
+with ``SIGNOFF PASS cbr_part_eco: 29 passed`` (setup +19.8 ps, hold +0.9 ps,
+frozen 4 of 4, power 99.8 mW); excerpt in runs/signoff/cbr_part_eco.txt. Its
+figures equal the ones recorded before, so runs/signoff.csv did not change. No
+make target has streamed the ECO partition since.
+
+The frozen check of the top's ECO was tried once more with the start named as
+the database that the top's ECO stage reads (``build/cbr_top/10_final.odb``
+instead of its DEF), in a copy of the configuration run with ``--only frozen``.
+The command's own layout tool cannot read that database::
+
+    ERROR frozen       0 of 1 items passed, 196 s
+            error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129
+
+So the start stays the DEF, and the 'tool:' row and ``make eco-top-frozen``
+stand as in section 12.
+
+The top ECO's whole run was started again at 16:11 UTC with ``-j 5 --record``,
+after the partition's run had ended.
