@@ -432,3 +432,8 @@ stand as in section 12.
 
 The top ECO's whole run was started again at 16:11 UTC with ``-j 5 --record``,
 after the partition's run had ended.
+
+A release run of the partition ECO (``--release``, in a folder of its own) was
+made beside the top's run, on the same GDS, and ended after 2,241 s with
+``SIGNOFF PASS cbr_part_eco: 30 passed``, its recorded figures compared and
+equal (runs/signoff/cbr_part_eco_release.txt).
