@@ -395,7 +395,10 @@ The hand-off checks leave out the items below.
 
 - DRC and LVS of the hand-off GDS. They are part of each level's sign-off run.
   R9 passed its whole run, and the top's whole run on T-Y17 passed both (its
-  verdict is open only on the drop analysis's 'tool:' row).
+  verdict is open only on the drop analysis's 'tool:' row). For the ECO set, E1
+  passed its whole run and its release run, and the top ECO's whole run passed
+  both (its verdict is open on the 'tool:' rows of the drop analysis and the
+  frozen check).
   The GDS check compares outlines, placements and counts, not geometry.
 - The kit ships no layout for its SRAMs, so the GDS does not contain their
   contents.

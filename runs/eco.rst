@@ -305,7 +305,8 @@ the ECO layouts misses setup at SS by 36.6 ps on 849 ends and hold at FF by
 
 - The top is not judged: ``signoff/cbr_top_eco.toml`` is written and reads the
   ECO partition's views, GDS and sign-off run, and ``signoff validate`` accepts
-  it, but no sign-off run of it was made, and the top's own miss stands.
+  it, but no sign-off run of it was made, and the top's own miss stands. (As of
+  this section; sections 12 and 13 give the top ECO's whole runs.)
 - The free race does not fail on the frozen design (section 2), so the bench has
   no case that shows the fence's effect at the ports; the fence's assertion and
   the probe's cycles are what show it.
@@ -395,8 +396,9 @@ signed off): 28 passed; failed: frozen, levels``. Slack passed all 36 items (set
 +0.469 ps, hold +1.25 ps), and DRC, LVS, routing, clocks, electrical and sdc
 passed. Two checks failed:
 
-- frozen, as above. The pending 'tool:' row does not turn its error into an open
-  item.
+- frozen, as above. The pending 'tool:' row was written after this run had
+  started, and the run had read the list at its start, so the check failed; the
+  next run, with the row in the list, reported it OPEN (section 13).
 - levels: ``cbr_part: no run of its own has judged this GDS``. ``make eco-top``
   of section 11 also streamed the ECO partition's GDS again. Its DEF came out
   the same, but the new GDS file is not the one that E1's whole run judged. The
@@ -431,7 +433,20 @@ So the start stays the DEF, and the 'tool:' row and ``make eco-top-frozen``
 stand as in section 12.
 
 The top ECO's whole run was started again at 16:11 UTC with ``-j 5 --record``,
-after the partition's run had ended.
+after the partition's run had ended, and ended after 12,086 s (3 hours 21
+minutes) with ``SIGNOFF OPEN cbr_top_eco (not signed off): 28 passed; open:
+frozen, ir`` (runs/signoff/cbr_top_eco.txt):
+
+- Slack passed all 36 items (setup +0.469 ps, hold +1.25 ps), as in the run of
+  11:16, and levels passed on E1's run of 15:31.
+- frozen: the same error as in section 12, now open under its 'tool:' row.
+- ir: with the four partitions' power counted (553.1 mW in all) the drop
+  analysis reads 6.07% on ``VDD`` (42.5 mV at the centre of ``u_part0``) and
+  5.85% on ``VSS``, the one-point loading of the top's row. ``make
+  ir-spread-eco`` run again from this run's power gave the same figures as
+  before: top 1.600% and 1.871%, both levels 2.470% and 2.741%, passing.
+- DRC, LVS, routing, clocks, electrical, sdc, constrained, exceptions, power,
+  macros, grid and the function checks passed.
 
 A release run of the partition ECO (``--release``, in a folder of its own) was
 made beside the top's run, on the same GDS, and ended after 2,241 s with

@@ -56,7 +56,7 @@ cbr_top_eco,exceptions,14
 cbr_top_eco,hold_slack_ns,0.00125
 cbr_top_eco,max_delays_ns,0.7407
 cbr_top_eco,period_ns,0.7407
-cbr_top_eco,power_mw,153.976
+cbr_top_eco,power_mw,553.086
 cbr_top_eco,setup_slack_ns,0.000469
 cbr_top_eco,synth_cells,69239
 cbr_top_eco,timed_endpoints,94952
