@@ -50,19 +50,19 @@ cycle. Both runs end with ``BENCH PASS``: the frozen design does not fail the
 case. The events of trial 0 are listed below, in the probe's cycles. Storage line
 190 is the raced line.
 
-==============================================  =========  =====
-Event                                           Before     ECO
-==============================================  =========  =====
-done transferred                                1333       1333
-raced fetches at the partition's pin register   1335, 1337 same
-raced fetches' sub-bank reads                   1335, 1337 same
-raced fetches returned at ``fch0``              1342, 1344 same
-decrement of line 190 at the pin register       1349       1349
-line 190 into the bitmap                        1351       1355
-grant of line 190                               1354       1358
-merge into line 190 at the pin register         1358       1362
-sub-bank write of line 190                      1376       1380
-==============================================  =========  =====
+==============================================  ==========  =====
+Event                                           Before      ECO
+==============================================  ==========  =====
+done transferred                                1333        1333
+raced fetches at the partition's pin register   1335, 1337  same
+raced fetches' sub-bank reads                   1335, 1337  same
+raced fetches returned at ``fch0``              1342, 1344  same
+decrement of line 190 at the pin register       1349        1349
+line 190 into the bitmap                        1351        1355
+grant of line 190                               1354        1358
+merge into line 190 at the pin register         1358        1362
+sub-bank write of line 190                      1376        1380
+==============================================  ==========  =====
 
 The frozen design does not fail because the top fences the retire. The top
 starts a retire only after every fetch accepted before the done has read the

@@ -90,15 +90,15 @@ BUFx16f took 113 ps. In R5 the clock is repaired first (the tree evened out, net
 over the limit given stronger drivers, clock gates sized among ICGx1 to ICGx5) and
 setup and hold after it.
 
-=======================  ======  ======  ======
-Figure                   R3      R4      R5
-=======================  ======  ======  ======
-SRAMs on their own clock 2/11    11/11   11/11
-Setup WNS, final (ps)    +10.7   -25.3   +18.2
-Hold WNS, final (ps)     +3.8    -35.3   +5.7
-Clock slew, final (ps)   46.9    46.9    45.8
-Equivalence, final       fails   passes  passes
-=======================  ======  ======  ======
+=========================  ======  ======  ======
+Figure                     R3      R4      R5
+=========================  ======  ======  ======
+SRAMs on their own clock   2/11    11/11   11/11
+Setup WNS, final (ps)      +10.7   -25.3   +18.2
+Hold WNS, final (ps)       +3.8    -35.3   +5.7
+Clock slew, final (ps)     46.9    46.9    45.8
+Equivalence, final         fails   passes  passes
+=========================  ======  ======  ======
 
 2.2 Static drop in the partition (R5, R6)
 -----------------------------------------

@@ -31,17 +31,17 @@ views of R9. Figures are the global route stage's own report: setup at the slow
 corner, hold at the fast one, and the overflow in tracks. The baseline repeats
 T-W2's stages and its figures exactly.
 
-=====  ==========================================================  ========  =======  ========
-Trial  Change                                                      Setup ps  Hold ps  Overflow
-=====  ==========================================================  ========  =======  ========
-p0     none (T-W2)                                                 -136.8    +1.1     8
-e1     capacity 0.3 lower on M2 to M7 within 4 um of all 8 corners -148.9    +1.6     424
-e2     capacity 0.5 lower on M2 to M7 within 8 um of all 8 corners -165.7    -42.5    567
-p1     soft blockage 12 by 6 um at all 8 strip corners             -140.7    -16.5    1
-p2     soft blockage 24 by 10 um at all 8 strip corners            -232.3    -32.8    3
-p3     soft blockage 12 by 6 um at the 4 outer corners             -146.0    +2.8     5
-p4     soft blockage 16 by 8 um at the 4 outer corners             -121.1    +1.0     1
-=====  ==========================================================  ========  =======  ========
+=====  ============================================================  ========  =======  ========
+Trial  Change                                                        Setup ps  Hold ps  Overflow
+=====  ============================================================  ========  =======  ========
+p0     none (T-W2)                                                   -136.8    +1.1     8
+e1     capacity 0.3 lower on M2 to M7 within 4 um of all 8 corners   -148.9    +1.6     424
+e2     capacity 0.5 lower on M2 to M7 within 8 um of all 8 corners   -165.7    -42.5    567
+p1     soft blockage 12 by 6 um at all 8 strip corners               -140.7    -16.5    1
+p2     soft blockage 24 by 10 um at all 8 strip corners              -232.3    -32.8    3
+p3     soft blockage 12 by 6 um at the 4 outer corners               -146.0    +2.8     5
+p4     soft blockage 16 by 8 um at the 4 outer corners               -121.1    +1.0     1
+=====  ============================================================  ========  =======  ========
 
 Lower capacity at the corners only moved the demand into the gcells around them
 (e1, e2). Blockages at the inner corners, on the cross channel's mouths, also
