@@ -142,6 +142,7 @@ module cbr_part #(
 
   wire       free_valid;
   wire [8:0] free_line;
+  wire       return_next;
 
   cbr_count u_count (
     .clk           (clk),
@@ -149,6 +150,8 @@ module cbr_part #(
     .command_valid (count_valid),
     .command_op    (count_op),
     .command_line  (count_line),
+    .fetch_valid   (fetch_valid),
+    .return_next   (return_next),
     .free_valid    (free_valid),
     .free_line     (free_line)
   );
@@ -238,7 +241,8 @@ module cbr_part #(
     .fr_data                 (fr_data),
     .fr_err                  (fr_err),
     .line_corrected          (line_corrected),
-    .line_uncorrectable      (line_uncorrectable)
+    .line_uncorrectable      (line_uncorrectable),
+    .return_next             (return_next)
   );
 
   cbr_status #(

@@ -27,7 +27,10 @@ module cbr_return_mux #(
   output reg               fr_err,
 
   output reg               line_corrected,
-  output reg               line_uncorrectable
+  output reg               line_uncorrectable,
+
+  // Next value of the return pin register's valid, for the count fence
+  output                   return_next
 );
 
   // ==========================================================================
@@ -101,6 +104,8 @@ module cbr_return_mux #(
       end
     end
   end
+
+  assign return_next = tag_valid[3];
 
   cbr_clock_gate u_return_gate (
     .clk       (clk),
