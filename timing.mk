@@ -36,6 +36,10 @@ FLAT_PART_LEF    ?= $(TIMING_PART_VIEWS)/cbr_part.lef
 FLAT_PART_LIB    ?= $(TIMING_PART_VIEWS)/$(TIMING_VIEW_STAGE)/cbr_part_%CORNER%.lib
 FLAT_PENDING     ?= $(TIMING_PENDING)
 
+# Flat sessions time the partitions' SRAMs from their netlists, so they also read the
+# partition SRAM derates
+FLAT_EXTRA_SDC   ?= constraints/cbr_flat.sdc
+
 flat_level_build = $(if $(filter cbr_part,$(1)),$(TIMING_PART_BUILD),$(TIMING_TOP_BUILD))
 
 # Extraction of a level: level, database, SPEF
@@ -49,7 +53,7 @@ flat_inputs_part = FLOW_LEVEL=cbr_part FLOW_BUILD=$(TIMING_PART_BUILD) FLAT_NETL
 flat_inputs_top  = FLOW_LEVEL=cbr_top FLOW_BUILD=$(TIMING_TOP_BUILD) FLAT_NETLIST=$(FLAT_TOP_NET) FLAT_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_PART_LEF=$(FLAT_PART_LEF) FLAT_PART_LIB=$(FLAT_PART_LIB) FLAT_SDC="$(call toml_sdc,cbr_top,$(1))"
 flat_inputs_flat = FLOW_LEVEL=cbr_top FLOW_BUILD=$(TIMING_TOP_BUILD) FLAT_TOP_NETLIST=$(FLAT_TOP_NET) FLAT_PART_NETLIST=$(FLAT_PART_NET) \
-  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PART_SPEF=$(FLAT_PART_SPEF) FLAT_SDC="$(call toml_sdc,cbr_top,$(1))"
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PART_SPEF=$(FLAT_PART_SPEF) FLAT_SDC="$(call toml_sdc,cbr_top,$(1)) $(FLAT_EXTRA_SDC)"
 
 flat_session = $(call flat_inputs_$(1),$(2)) FLAT_STEP=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(FLAT_OUT) \
   FLAT_PENDING=$(FLAT_PENDING) $(5) $(call place_route,scripts/flat_timing.tcl,$(4)); \
