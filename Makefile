@@ -206,7 +206,6 @@ include ci.mk
 include timing.mk
 include checks.mk
 include handoff.mk
-include eco.mk
 
 .DELETE_ON_ERROR:
 .PHONY: place route rebuild views-cbr_part clean $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-case $(addprefix early-,$(LEVELS))

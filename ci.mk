@@ -97,11 +97,10 @@ ci-layout:
 # Sign-off of every level, outside CI
 # ----------------------------------------------------------------------------
 # Both levels are rebuilt to GDS, and the partition is signed off before the top,
-# whose levels check reads the partition's report. The ECO's layouts of both levels
-# follow, and are signed off in the same order. Each whole run records its figures
-# in runs/signoff.csv. The project's own checks follow on the routed levels, and both
-# hand-off sets are built and checked. Global route goes on with overflow as in CI,
-# and a failing verdict of one step does not stop the next.
+# whose levels check reads the partition's report. Each whole run records its figures
+# in runs/signoff.csv. The project's own checks follow on the routed levels, and the
+# hand-off set is built and checked. Global route goes on with overflow as in CI, and
+# a failing verdict of one step does not stop the next.
 SIGNOFF_JOBS ?= 4
 
 signoff:
@@ -109,16 +108,10 @@ signoff:
 	$(MAKE) route OVERFLOW_LIMIT=$(CI_OVERFLOW_LIMIT)
 	signoff run signoff/cbr_part.toml -j $(SIGNOFF_JOBS) --record; part=$$?; \
 	signoff run signoff/cbr_top.toml -j $(SIGNOFF_JOBS) --record; top=$$?; \
-	$(MAKE) eco-top; eco=$$?; \
-	signoff run signoff/cbr_part_eco.toml -j $(SIGNOFF_JOBS) --record; part_eco=$$?; \
-	signoff run signoff/cbr_top_eco.toml -j $(SIGNOFF_JOBS) --record; top_eco=$$?; \
 	$(MAKE) -k flat-timing layout-metrics-cbr_part layout-metrics-cbr_top \
-	  scan-shift-cbr_part scan-shift-cbr_top reset-x ir-spread eco-kept eco-kept-case \
-	  eco-top-frozen eco-top-frozen-case ir-spread-eco; own=$$?; \
+	  scan-shift-cbr_part scan-shift-cbr_top reset-x bench-part ir-spread; own=$$?; \
 	$(MAKE) handoff; handoff=$$?; \
-	$(MAKE) handoff HANDOFF_ECO=1; handoff_eco=$$?; \
-	test $$part -eq 0 -a $$top -eq 0 -a $$eco -eq 0 -a $$part_eco -eq 0 -a $$top_eco -eq 0 \
-	  -a $$own -eq 0 -a $$handoff -eq 0 -a $$handoff_eco -eq 0
+	test $$part -eq 0 -a $$top -eq 0 -a $$own -eq 0 -a $$handoff -eq 0
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI

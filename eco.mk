@@ -2,6 +2,10 @@
 # eco.mk  Partition ECO: the fetch fence beside the count register file
 # ============================================================================
 
+# The Makefile no longer includes this file, because the partition's RTL and bench
+# now carry the ECO's changes. The ECO and its checks run from a checkout of commit
+# 08b4f27, with the files of this folder as they stand there.
+#
 # The frozen partition's database is the start; its RTL, bench and flow scripts stay
 # as they are. The ECO's RTL and bench changes are patches, applied to copies here.
 ECO_BUILD       := $(BUILD)/cbr_part_eco

@@ -5,21 +5,13 @@
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-# The final databases of both levels, or with HANDOFF_ECO=1 those of the ECO, whose
-# set goes to a folder of its own beside the first.
-HANDOFF_ECO_PART ?= $(BUILD)/cbr_part_eco
-HANDOFF_ECO_TOP  ?= $(BUILD)/cbr_top_eco
-FLAT_ECO_OUT     ?= $(TIMING_OUT)/flat_eco
-FLAT_ECO_PENDING ?= $(TIMING_PENDING)
-
-HANDOFF_ECO   ?= 0
-handoff_eco    = $(filter 1,$(HANDOFF_ECO))
-HANDOFF_OUT   ?= $(BUILD)/handoff$(if $(handoff_eco),/eco)
-HANDOFF_PART  ?= $(if $(handoff_eco),$(HANDOFF_ECO_PART),$(BUILD)/cbr_part)
-HANDOFF_TOP   ?= $(if $(handoff_eco),$(HANDOFF_ECO_TOP),$(BUILD)/cbr_top)
+# The final databases of both levels
+HANDOFF_OUT   ?= $(BUILD)/handoff
+HANDOFF_PART  ?= $(BUILD)/cbr_part
+HANDOFF_TOP   ?= $(BUILD)/cbr_top
 HANDOFF_VIEWS ?= $(HANDOFF_PART)/views
-HANDOFF_FLAT  ?= $(if $(handoff_eco),flat-timing-eco,flat-timing)
-HANDOFF_FLAT_OUT ?= $(if $(handoff_eco),$(FLAT_ECO_OUT),$(FLAT_OUT))
+HANDOFF_FLAT  ?= flat-timing
+HANDOFF_FLAT_OUT ?= $(FLAT_OUT)
 
 HANDOFF_CORNERS    := SS TT FF
 HANDOFF_SDC_CORNER := SS
@@ -51,7 +43,7 @@ HANDOFF_LIBS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/lib/cbr_pa
 HANDOFF_NETLISTS = $(foreach level,$(LEVELS),$(HANDOFF_OUT)/netlist/$(level).v)
 HANDOFF_SPEFS    = $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/spef/$(level)_$(corner).spef))
 HANDOFF_SDCS     = $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_OUT)/sdc/$(stem).sdc)
-HANDOFF_SOURCES  = $(addprefix $(HANDOFF_OUT)/constraints/,$(notdir $(foreach stem,$(HANDOFF_STEMS),$(call handoff_sdc,$(stem)))))
+HANDOFF_SOURCES  = $(addprefix $(HANDOFF_OUT)/constraints/,$(notdir $(foreach stem,$(HANDOFF_STEMS),$(call handoff_sdc,$(stem))) $(FLAT_EXTRA_SDC)))
 HANDOFF_BUDGETS  = $(foreach mode,$(call handoff_modes,cbr_part),$(HANDOFF_OUT)/budgets/cbr_part.$(mode).txt)
 HANDOFF_CHECKS   = $(HANDOFF_OUT)/checks/views.txt $(HANDOFF_OUT)/checks/gds.txt \
                    $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_OUT)/checks/$(stem).figures $(HANDOFF_OUT)/checks/$(stem).txt)
@@ -176,17 +168,11 @@ $(HANDOFF_OUT)/checks/gds.txt: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_TOP)/10_f
 # ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
-# The ECO's flat timing reuses the flat timing target with the ECO's databases and a
-# folder of its own
-flat-timing-eco:
-	$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(FLAT_ECO_OUT) FLAT_PENDING=$(FLAT_ECO_PENDING) \
-	  TIMING_PART_BUILD=$(HANDOFF_ECO_PART) TIMING_TOP_BUILD=$(HANDOFF_ECO_TOP)
-
 # The reports of this run are copied, and the run's verdicts listed. The line with
 # the sub-make runs under make -n too, so it makes its own folder.
 HANDOFF_FLAT_NEEDS = $(foreach level,$(LEVELS),$(call handoff_build,$(level))/10_final.odb) \
                      $(HANDOFF_VIEWS)/cbr_part.lef $(foreach corner,$(TIMING_CORNERS),$(call handoff_lib,$(corner))) \
-                     $(foreach stem,$(HANDOFF_STEMS),$(call handoff_sdc,$(stem))) \
+                     $(foreach stem,$(HANDOFF_STEMS),$(call handoff_sdc,$(stem))) $(FLAT_EXTRA_SDC) \
                      $(HANDOFF_INPUTS) scripts/flat_timing.tcl
 
 $(HANDOFF_TIMING): $(HANDOFF_FLAT_NEEDS)
@@ -264,10 +250,10 @@ handoff-inputs-case:
 	@echo "the hand-off copied the netlist again once its layout had changed, under the hold, as it must"
 
 # Options that keep make from rebuilding the layouts that stand: make handoff $(make -s handoff-hold)
-HANDOFF_HELD = $(wildcard $(foreach build,$(BUILD)/cbr_part $(BUILD)/cbr_top $(HANDOFF_ECO_PART) $(HANDOFF_ECO_TOP),\
+HANDOFF_HELD = $(wildcard $(foreach build,$(BUILD)/cbr_part $(BUILD)/cbr_top,\
                  $(build)/*.odb $(build)/*.v $(build)/*.gds $(build)/reports/*.png $(build)/views/*.lef $(build)/views/*/*.lib))
 
 handoff-hold:
 	@echo $(addprefix -o ,$(HANDOFF_HELD))
 
-.PHONY: handoff handoff-case handoff-hold handoff-inputs handoff-inputs-case flat-timing-eco
+.PHONY: handoff handoff-case handoff-hold handoff-inputs handoff-inputs-case
