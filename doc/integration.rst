@@ -427,12 +427,12 @@ a 256x64 and 1 mW for the others.
 ======
 
 The ECO keeps a zero-count line out of the free bitmap until the fetches that
-reached the partition before its last decrement have returned (the plan,
-section 17). It is placed in the partition master beside the count register
-file and adds no port. The outline, pins and budgets stay fixed, both levels
-close again to the same targets, and at least 97% of the partition's placed
-instances keep their master and location. At the ports, a draw's done may then
-follow the transfer of the draw's last fetch request (section 2.2).
+reached the partition no later than its last decrement have returned (the plan,
+section 17). It is placed in the partition master beside the count register file
+and adds no port. The outline, pins and budgets stay fixed, both levels close
+again to the same targets, and at least 97% of the partition's placed instances
+keep their master and location. At the ports, a draw's done may then follow the
+transfer of the draw's last fetch request (section 2.2).
 
 The ECO's set is built with ``make handoff HANDOFF_ECO=1``. Built from the ECO
 partition (run E1, 98.55% of its placed instances kept) and top T-Y17 on the

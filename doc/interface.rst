@@ -101,11 +101,11 @@ fetch of that draw has been received, on a later edge than that return.
 The top also accepts a done on any edge after the draw's last accepted fetch
 request. The versions then stay bound until every fetch accepted before the
 done has returned (section 3.2), and no retire reads a map row before every
-fetch accepted ahead of the done has read the map. A line whose count reaches
-zero is kept out of the free bitmap until the fetches ahead of its last
-decrement have returned only after the ECO (the Gozo-CBR plan, section 17), so until then
-an early done relies on the fetch path's fixed latency and is outside this
-specification's guarantee.
+fetch accepted ahead of the done has read the map. After the ECO (the Gozo-CBR
+plan, section 17), a line whose count reaches zero is kept out of the free
+bitmap until the fetches that reached the partition no later than its last
+decrement have returned. Until then an early done relies on the fetch path's
+fixed latency and is outside this specification's guarantee.
 
 2.4 Fetch ports
 ---------------
@@ -201,9 +201,10 @@ those of that draw. An update that transfers before the last of those returns
 therefore takes a new version, and no update merges in place into a line that
 a fetch still reads. The slot may also stay bound until the fetches accepted on
 the done's edge and on the three edges after it have returned. An update that
-transfers at least eight cycles after the done and at least eight cycles after
-the last return of all these fetches finds the slot released. An update between
-the two bounds may find the slot either way.
+transfers at least eight edges after the edge that takes the done and at least
+eight edges after the edge that takes the last return of all these fetches
+finds the slot released. An update between the two bounds may find the slot
+either way.
 
 A version number that a retire frees is taken again only by an update that
 transferred after the last done of that version, so a draw never reports a
@@ -217,10 +218,12 @@ take such a number at once.
 A fetch reads the map entry of its version and line, then the storage line, and
 returns it with SEC-DED correction applied. Two fetches on the two ports go
 ahead together only when their lines lie in different partitions. Otherwise a
-fetch that has already waited a cycle goes before one that has not, and fetches
-of equal age take turns, starting with port 0 after reset. A fetch also waits
-while its lane serves a merge, and a fresh fetch waits while a map write or a
-retire read in its bank has waited its limit.
+fetch that has already waited a cycle goes before one that has not, and of two
+fetches of equal age the port that holds the turn goes first. Port 0 holds the
+turn after reset. After every conflict on one partition the turn passes to the
+port that lost, whether age or the turn decided it. A fetch also waits while its
+lane serves a merge, and a fresh fetch waits while a map write or a retire read
+in its bank has waited three cycles.
 
 3.4 Throughput
 --------------
@@ -242,7 +245,10 @@ Case                                       Outcome
 =========================================  ===================================
 two updates to one line, same version      applied in transfer order
 updates to lines sharing a map word        each is kept; map words are written
-                                           whole from the slot's registers
+                                           whole from the slot's registers,
+                                           and every update writes its line's
+                                           map word, also one that merges in
+                                           place
 update and begin on one edge               update first
 update after a begin, same slot            new version; the draw is unchanged
 fetch and merge on one lane                a reserved merge slot holds the
@@ -304,21 +310,24 @@ One error of either kind can be injected through the ``INJECT`` register.
 
 ``rst_n`` low for at least 16 cycles of ``clk``, with ``clk`` running, resets
 the core and the four partitions. It forgets every version, storage line, draw
-in flight and request in flight. Returns and binds that were due are not given.
-``upd_ready``, ``drw_begin_ready`` and ``fchN_req_ready`` are low while the core
-is in reset, and rise within 64 cycles after ``rst_n`` rises. No bind is given
-until the map rows of the eight initial versions are written. The ring stop
-keeps working and reads ``STATUS.core_reset`` = 1. Counters in the core are
-cleared. A done given while the core is in reset is ignored.
+in flight and request in flight. Within eight cycles after ``rst_n`` falls,
+``upd_ready``, ``drw_begin_ready`` and ``fchN_req_ready`` fall, and returns and
+binds that were due stop. The readys stay low while the core is in reset, and
+rise within 64 cycles after ``rst_n`` rises. No bind is given until the map rows
+of the eight initial versions are written. The ring stop keeps working and reads
+``STATUS.core_reset`` = 1. Counters in the core are cleared. A done given while
+the core is in reset is ignored. A done given after ``rst_n`` rises and before
+the readys rise is either ignored or dropped and counted in ``DROPPED``.
 
 6.2 Ring reset
 --------------
 
 ``ring_rst_n`` low for at least 4 cycles of ``ring_clk``, with ``ring_clk``
 running, resets the ring stop and the ring side of its crossings. No message is
-passed on (``ring_out_valid`` = 0) while the stop is in reset. A pending write to
-``INJECT`` or ``CONTROL`` that has not reached the core is lost. The core is not
-affected.
+passed on (``ring_out_valid`` = 0) while the stop is in reset, and messages
+presented at the first three edges of ``ring_clk`` after ``ring_rst_n`` rises may
+be lost. A pending write to ``INJECT`` or ``CONTROL`` that has not reached the
+core is lost. The core is not affected.
 
 6.3 Both resets
 ---------------
@@ -388,9 +397,11 @@ A fetch captured at the partition's pin register at edge ``E`` is corrected and
 addressed to its lane's sub-bank at ``E+1``, read at ``E+2``, corrected at
 ``E+3``, and leaves the return pin register at ``E+4``, so ``fr_valid`` is high
 in the cycle after ``E+4``. The latency is fixed. An invalid entry returns zeros
-without a read. An uncorrectable entry returns ``fr_err`` = 1. A fetch of a line
-held in the lane's write-combining buffer returns the buffer's merged content.
-The top sends at most one fetch a cycle to a partition.
+without a read. An uncorrectable entry returns ``fr_err`` = 1. A fetch captured
+at edge ``E`` returns the line with every merge of it captured at ``E-1`` or
+earlier and none captured later, taking the merged content from the lane's
+write-combining buffer while the line is held there. The top sends at most one
+fetch a cycle to a partition.
 
 7.3 Lane slots
 --------------
@@ -445,7 +456,9 @@ is invalid), and ``mq_line`` itself when ``mq_new`` is 0. The enabled bytes of
 ``mq_data`` replace the source's bytes, and the result is written to
 ``mq_line``. ``mq_full`` = 1 means that every byte is enabled, so no read is
 made. ``mq_flip[2w]`` flips check bit 0 of word ``w`` as written, and
-``mq_flip[2w+1]`` flips check bit 1.
+``mq_flip[2w+1]`` flips check bit 1. A fetch of the line while it is held in the
+write-combining buffer reports and counts each word as it will read once
+written, flips and poison included.
 
 ``mq_entry`` is decoded only when ``mq_new`` is 1. A single error in it is
 corrected and counted in ``st_corrected``. An uncorrectable entry names no
@@ -488,11 +501,11 @@ fast while no update reaches the partition.
 7.6 Free lines
 --------------
 
-The free bitmap holds one bit a storage line, all set after reset. Find-first
-grants go out on ``fl_valid`` and ``fl_line``, one a cycle, and clear the bit.
-The partition starts with four credits a lane, spends one for each grant, and
-gets one back for each cycle that ``fl_ready[k]`` is high. A freed line sets its
-bit again.
+The free bitmap holds one bit a storage line, all set after reset. Grants go
+out on ``fl_valid`` and ``fl_line``, one a cycle, and clear the granted line's
+bit. Which free line is granted is not specified. The partition starts with four
+credits a lane, spends one for each grant, and gets one back for each cycle that
+``fl_ready[k]`` is high. A freed line sets its bit again.
 
 8. Register map
 ===============
@@ -509,28 +522,30 @@ Address   Name               Type  Contents
 0x0C03    ``UNCORRECTABLE``  RO    detected entries and lines, saturating
 0x0C04    ``LOST``           RO    lines lost in retire
 0x0C05    ``DROPPED``        RO    dones dropped
-0x0C06    ``FREE01``         RO    free lines of partitions 0 (bits 9:0) and 1
-                                   (bits 25:16)
-0x0C07    ``FREE23``         RO    free lines of partitions 2 and 3
+0x0C06    ``FREE01``         RO    free lines in the bitmaps of partitions 0
+                                   (bits 9:0) and 1 (bits 25:16), not counting
+                                   the lines that the top holds in its pools
+0x0C07    ``FREE23``         RO    as ``FREE01``, for partitions 2 and 3
 0x0C08    ``INJECT``         RW    bits 1:0 mode (0 off, 1 single, 2 double),
                                    bit 2 target (0 line, 1 map entry), bits 10:3
                                    word mask for a line
-0x0C09    ``CONTROL``        WO    bit 0 clears the four counters
+0x0C09    ``CONTROL``        WO    bit 0 clears the four counters, and reads
+                                   return zero
 ========  =================  ====  ===========================================
 
 The four counters saturate at ``0xFFFFFFFF``. Counts are taken per decode: each line read (for a fetch or a merge) and each
 entry read (for a fetch or a retire) with at least one corrected word adds one
 to ``CORRECTED``, and likewise for ``UNCORRECTABLE``.
 
-``INJECT`` arms one injection, which the next accepted update uses and then
-disarms (``STATUS.inject_armed`` returns to 0). For a line, the selected words of
-the update's written line get check bit 0 flipped (single) or check bits 0 and 1
-flipped (double). For a map entry, the updated line's entry gets the same flips
-in the map word as written to the map; the error lasts until that map word is
-next written. The flips are applied to the check bits as written, also to a
-poisoned word, so a single flip on a word that the same update poisons leaves
-it decoding as a check-bit error. Injection is a test feature, and this case is
-not protected.
+``INJECT`` arms one injection, which the next accepted update uses. After its
+use ``INJECT`` keeps its value, and only ``STATUS.inject_armed`` returns to 0.
+For a line, the selected words of the update's written line get check bit 0
+flipped (single) or check bits 0 and 1 flipped (double). For a map entry, the
+updated line's entry gets the same flips in the map word as written to the map;
+the error lasts until that map word is next written. The flips are applied to
+the check bits as written, also to a poisoned word, so a single flip on a word
+that the same update poisons leaves it decoding as a check-bit error. Injection
+is a test feature, and this case is not protected.
 
 Status registers are copies sampled from the core at least once every 16 ring
 cycles. A write to ``INJECT`` or ``CONTROL`` reaches the core within 16 ring
@@ -541,8 +556,9 @@ still crossing are merged and the last value wins, and an ``INJECT`` write in
 the core cycle of ``inject_taken`` wins over the disarm. A ``CONTROL`` clear is
 never merged away.
 
-All status registers read zero while ``STATUS.core_reset`` is 1, and after
-either reset until the first copy arrives. Writes are dropped while
+``CORRECTED`` to ``INJECT`` and ``STATUS.inject_armed`` read zero while
+``STATUS.core_reset`` is 1, and after either reset until the first copy arrives.
+``ID`` always reads ``0x43425201``. Writes are dropped while
 ``STATUS.core_reset`` reads 1, so software waits until it reads 0 after a core
 reset.
 

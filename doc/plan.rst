@@ -312,7 +312,7 @@ models check the rules.
    counted.
 
 A line whose count reaches zero is freed at once. After the ECO it stays out of
-the bitmap until the fetches that reached the partition before its last
+the bitmap until the fetches that reached the partition no later than its last
 decrement have returned.
 
 7. Rates
@@ -371,11 +371,11 @@ burst then waits in the queue, and the update port keeps its rate.
 7.3 Map banks
 -------------
 
-A map bank serves fetch reads (0.25 a cycle), word writes of updates that take
-a new line (at most 0.125), the two words of each new version's background copy
-(0.031 at one version in 64 cycles) and the two words of each retire read
-(0.031). A bank is therefore busy about 44% of cycles, which leaves idle cycles
-for the background copies that rule 1 needs.
+A map bank serves fetch reads (0.25 a cycle), word writes of updates (at most
+0.125), the two words of each new version's background copy (0.031 at one
+version in 64 cycles) and the two words of each retire read (0.031). A bank is
+therefore busy about 44% of cycles, which leaves idle cycles for the background
+copies that rule 1 needs.
 
 8. Error protection
 ===================
@@ -763,13 +763,14 @@ The top's global-route congestion map and the placed timing run check them.
 =======
 
 The ECO keeps a zero-count line out of the free bitmap until the fetches that
-reached the partition before its last decrement have returned. It is placed in
-the partition master beside the count register file, in the reserved free area,
-and adds no port. Rules 6 and 7 give the partition all the ordering it needs at
-its pins, and the ECO relaxes rule 7 so that a draw's done may follow its last
-request. The outline, pins and budgets stay fixed, both levels close again to
-the same targets, and at least 97% of the partition's placed instances keep
-their master and location. The measured figures are recorded in runs/.
+reached the partition no later than its last decrement have returned. It is
+placed in the partition master beside the count register file, in the reserved
+free area, and adds no port. Rules 6 and 7 give the partition all the ordering
+it needs at its pins, and the ECO relaxes rule 7 so that a draw's done may
+follow its last request. The outline, pins and budgets stay fixed, both levels
+close again to the same targets, and at least 97% of the partition's placed
+instances keep their master and location. The measured figures are recorded in
+runs/.
 
 As built (run E1), the fence lies in the partition's count pipeline
 (``cbr_count``). A line whose count reaches zero is registered with a mark of
