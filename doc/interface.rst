@@ -101,11 +101,10 @@ fetch of that draw has been received, on a later edge than that return.
 The top also accepts a done on any edge after the draw's last accepted fetch
 request. The versions then stay bound until every fetch accepted before the
 done has returned (section 3.2), and no retire reads a map row before every
-fetch accepted ahead of the done has read the map. After the ECO (the Gozo-CBR
-plan, section 17), a line whose count reaches zero is kept out of the free
-bitmap until the fetches that reached the partition no later than its last
-decrement have returned. Until then an early done relies on the fetch path's
-fixed latency and is outside this specification's guarantee.
+fetch accepted ahead of the done has read the map. A line whose count reaches
+zero is kept out of the free bitmap until the fetches that reached the
+partition no later than its last decrement have returned (the Gozo-CBR plan,
+section 17).
 
 2.4 Fetch ports
 ---------------
