@@ -82,3 +82,25 @@ reset-x-case: $(call rtl_files,cbr_top) $(RESET_BENCH) tests/cases/remove_reset.
 	echo "reset_xcheck failed the register without reset, as it must"
 
 .PHONY: $(addprefix scan-shift-,$(LEVELS)) scan-shift-case $(addprefix scan-shift-case-,$(SCAN_FAULTS)) reset-x reset-x-case
+
+# ----------------------------------------------------------------------------
+# Partition testbench at one and two lanes
+# ----------------------------------------------------------------------------
+# The bench sets the partition's size from a define, which a source list of each
+# run carries. A run passes only when its last line is BENCH PASS.
+PART_BENCH_OUT    = $(CHECKS_OUT)/part
+PART_BENCH_LANES := 1 2
+
+bench-part: tb/cbr_part_tb.f tb/cbr_part_tb.sv $(call rtl_files,cbr_part)
+	@mkdir -p $(PART_BENCH_OUT)
+	@status=0; for lanes in $(PART_BENCH_LANES); do \
+	  run=$(PART_BENCH_OUT)/lanes_$$lanes; \
+	  printf '+define+CBR_PART_LANES=%s\n-f tb/cbr_part_tb.f\n' $$lanes > $$run.f; \
+	  $(call simulate,$$run.f,cbr_part_tb,1) > $$run.log 2>&1; \
+	  last=$$(tail -n 1 $$run.log); \
+	  echo "LANES = $$lanes: $$last"; \
+	  grep -h "gave" $$run.log; \
+	  [ "$$last" = "BENCH PASS" ] || { grep -h -m 10 "^BENCH FAIL" $$run.log; status=1; }; \
+	done; exit $$status
+
+.PHONY: bench-part
