@@ -388,11 +388,16 @@ module cbr_write_buffer (
     .field  (encode_pattern)
   );
 
-  // A merge that takes its source from the buffer learns its read row one edge after it
-  // enters. The bind rule keeps a fetch of its line from the pin register until then.
+  // A merge that takes its source from the buffer learns its read row on the edge after
+  // it enters, so a fetch lookup in that cycle takes the parent's read row. The row is
+  // chosen per entry from registers, off the fetch's address path.
+  wire [8*ENTRIES-1:0] lookup_rows;
+
   generate
     for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_lookup
-      assign lookup_match[entry] = entry_valid[entry] & (entry_dest[8*entry +: 8] == lookup_row);
+      assign lookup_match[entry]       = entry_valid[entry] & (entry_dest[8*entry +: 8] == lookup_row);
+      assign lookup_rows[8*entry +: 8] = (resolve_valid & (resolve_entry == entry)) ? parent_read_row
+                                                                                   : entry_read_row[8*entry +: 8];
     end
   endgenerate
 
@@ -404,7 +409,7 @@ module cbr_write_buffer (
     .WIDTH (8)
   ) u_lookup_read_row (
     .entry  (lookup_entry),
-    .fields (entry_read_row),
+    .fields (lookup_rows),
     .field  (lookup_read_row)
   );
 
