@@ -63,6 +63,7 @@ module cbr_lane_scheduler (
   wire [SLOTS:1]   write_pick;
   wire [SLOTS:1]   read_slot;
   wire [SLOTS:1]   planned_write;
+  wire [SLOTS:1]   offer_write;
   wire [SLOTS:1]   write_slot;
   wire [1:0]       pending_next;
   wire [1:0]       head_next;
@@ -84,13 +85,15 @@ module cbr_lane_scheduler (
   // later, so slots 6 to 8 count as wanted where a fetch arrived eight edges before.
   assign quiet = {{SLOTS-8{1'b1}}, ~fetch_seen, ~fetch_history[1], ~fetch_history[2], {EARLIEST-1{1'b1}}};
 
-  // A reading merge offers its read for the next slot when neither that slot nor its
-  // write five slots later is reserved and no fetch wants the write slot. A fetch at the
-  // pin stage takes the slot instead. After PATIENCE cycles without a read the merge
-  // reserves its read at the first fit from EARLIEST on. Only earlier writes can block
-  // that read, so the search ends within two slots.
-  assign offer       = head_valid & head_read & ~forced & ~reserved[1] & ~reserved[1+DISTANCE]
-                     & quiet[1+DISTANCE] & (last_write <= DISTANCE);
+  // A reading merge offers its read for the next slot when that slot is free and a write
+  // slot fits as for a merge that only writes, so the write lands five to seven slots
+  // after the read and the entry holds the merged line until then. Fetches every other
+  // cycle leave free slots of one parity only, where a write exactly five slots after
+  // the read would never fit. A fetch at the pin stage takes the read slot instead.
+  // After PATIENCE cycles without a read the merge reserves its read at the first fit
+  // from EARLIEST on. Only earlier writes can block that read, so the search ends within
+  // two slots.
+  assign offer       = head_valid & head_read & ~forced & ~reserved[1] & (quiet_fit[8:EARLIEST] != 3'b000);
   assign offer_taken = offer & ~fetch_here;
 
   genvar slot;
@@ -111,7 +114,8 @@ module cbr_lane_scheduler (
 
   // A merge that only writes takes the first free slot after the last write among slots
   // 6 to 8 that no fetch wants, and waits while there is none. After PATIENCE cycles it
-  // takes the first free slot after the last write.
+  // takes the first free slot after the last write. An offered read's write takes the
+  // same pick.
   assign quiet_fit  = write_fit & (forced ? {SLOTS{1'b1}} : {{SLOTS-8{1'b0}}, quiet[8:1]});
   assign read_pick  = read_fit & ~(read_fit - 1'b1);
   assign write_pick = quiet_fit & ~(quiet_fit - 1'b1);
@@ -123,7 +127,8 @@ module cbr_lane_scheduler (
   assign read_slot     = {SLOTS{planned_read}} & read_pick;
   assign planned_write = head_read ? {read_slot[SLOTS-DISTANCE:1], {DISTANCE{1'b0}}}
                                    : {SLOTS{head_valid}} & write_pick;
-  assign write_slot    = planned_write | {{SLOTS-DISTANCE-1{1'b0}}, offer_taken, {DISTANCE{1'b0}}};
+  assign offer_write   = {{SLOTS-8{1'b0}}, write_pick[8:EARLIEST], {EARLIEST-1{1'b0}}};
+  assign write_slot    = planned_write | ({SLOTS{offer_taken}} & offer_write);
 
   // ==========================================================================
   // Undecided merges
@@ -175,7 +180,7 @@ module cbr_lane_scheduler (
     end else begin
       reserved <= {1'b0, reserved[SLOTS:2] | read_slot[SLOTS:2] | write_slot[SLOTS:2]};
       if (offer_taken)
-        last_write <= DISTANCE;
+        last_write <= slot_number({1'b0, offer_write[SLOTS:2]});
       else if (planned_write != {SLOTS{1'b0}})
         last_write <= slot_number({1'b0, planned_write[SLOTS:2]});
       else if (last_write != 5'd0)
