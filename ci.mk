@@ -84,10 +84,11 @@ ci-layout-checks:
 # ----------------------------------------------------------------------------
 # The top's sign-off configuration reads the supply feed points that the power grid
 # stage writes, so the top's grid stands before the function checks start. The flow
-# then runs to GDS at both levels beside them, and the layout checks follow it.
+# then runs to GDS at both levels beside them and the partition's own testbench, and
+# the layout checks follow the flow.
 ci:
 	$(MAKE) pdn-cbr_top
-	$(MAKE) -k -j 3 ci-function-cbr_part ci-function-cbr_top ci-layout
+	$(MAKE) -k -j 3 ci-function-cbr_part ci-function-cbr_top ci-layout bench-part
 
 ci-layout:
 	$(MAKE) route OVERFLOW_LIMIT=$(CI_OVERFLOW_LIMIT)
