@@ -409,8 +409,8 @@ fetch a cycle to a partition.
 for a merge at edge ``E+5``. The top then sends no fetch for lane ``k`` that
 would reach the pin register at edge ``E+4``.
 
-A merge that reads its source takes a read slot and a write slot five edges
-later. A merge that needs no read (``mq_full``, a zero or poisoned source, or a
+A merge that reads its source takes a read slot and a write slot five to
+seven edges later. A merge that needs no read (``mq_full``, a zero or poisoned source, or a
 source held in the buffer) takes a write slot alone. A lane decides the slots of
 its merges one at a time in arrival order and writes them in that order. A
 merge captured at the pin register at edge ``M`` may decide from the cycle
@@ -423,12 +423,12 @@ the lanes in turn comes back after eight edges. A fetch whose entry is invalid
 or uncorrectable counts for both lanes. In the cycle after edge ``D`` the
 oldest undecided merge of a lane falls in one of the cases below.
 
-* A reading merge offers its read for edge ``D+1`` when neither ``D+1`` nor
-  ``D+6`` is reserved, ``D+6`` follows the previous write of its lane and no
-  fetch is expected at ``D+6``. A fetch at the pin register whose entry
-  decodes as valid and names this lane takes edge ``D+1`` instead, and the
-  merge offers again in a later cycle. Otherwise the merge reads at ``D+1``
-  and reserves its write at ``D+6``.
+* A reading merge offers its read for edge ``D+1`` when ``D+1`` is not
+  reserved and some edge from ``D+6`` to ``D+8`` is not reserved, follows the
+  previous write of its lane and has no fetch expected. A fetch at the pin
+  register whose entry decodes as valid and names this lane takes edge
+  ``D+1`` instead, and the merge offers again in a later cycle. Otherwise the
+  merge reads at ``D+1`` and reserves its write at the first such edge.
 * A write-only merge reserves the first edge from ``D+6`` to ``D+8`` that is
   not reserved, follows the previous write of its lane and has no fetch
   expected. While there is none it waits.

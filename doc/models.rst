@@ -184,7 +184,7 @@ out the following.
 * The free-line pool's credit handshake. A freed line reaches the pool one
   cycle after the bitmap.
 * The lane scheduler's other conditions on an offered read (a free write slot
-  five edges later, after the previous write, with no fetch expected there),
+  five to seven edges later, after the previous write, with no fetch expected there),
   its expected-fetch slots for writes and its limit of seven waiting cycles
   (the interface specification, section 7.3). The model offers a waiting read
   in the first free slot, and a run's fetches are bounded, so no read waits
