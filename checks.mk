@@ -50,10 +50,12 @@ scan-shift-case: $(addprefix scan-shift-case-,$(SCAN_FAULTS))
 # ----------------------------------------------------------------------------
 # Reset from an unknown start
 # ----------------------------------------------------------------------------
-# Each seed moves the two resets and the ring clock against each other.
-RESET_OUT    = $(CHECKS_OUT)/reset
-RESET_SEEDS ?= 1 2 3
-RESET_BENCH := sim/reset/reset_xcheck_tb.sv scripts/reset_xcheck.py
+# Each seed moves the two resets and the ring clock against each other. Each power-up
+# run holds both resets from time 0 and starts the ring clock at the listed time (ns).
+RESET_OUT          = $(CHECKS_OUT)/reset
+RESET_SEEDS       ?= 1 2 3
+RESET_RING_STARTS ?= 3 20
+RESET_BENCH       := sim/reset/reset_xcheck_tb.sv scripts/reset_xcheck.py
 
 reset-x: $(call rtl_files,cbr_top) $(RESET_BENCH)
 	@mkdir -p $(RESET_OUT)
@@ -62,6 +64,12 @@ reset-x: $(call rtl_files,cbr_top) $(RESET_BENCH)
 	  $(call simulate,$(RESET_OUT)/sources.f,reset_xcheck_tb,$$seed) > $(RESET_OUT)/seed_$$seed.log 2>&1; result=$$?; \
 	  echo "seed $$seed:"; \
 	  python3 scripts/reset_xcheck.py verdict --log $(RESET_OUT)/seed_$$seed.log --status $$result || status=1; \
+	done; \
+	for start in $(RESET_RING_STARTS); do \
+	  $(call simulate,$(RESET_OUT)/sources.f,reset_xcheck_tb,1) +power_up_ring_start=$$start \
+	    > $(RESET_OUT)/power_up_$$start.log 2>&1; result=$$?; \
+	  echo "power-up, ring clock from $$start ns:"; \
+	  python3 scripts/reset_xcheck.py verdict --log $(RESET_OUT)/power_up_$$start.log --status $$result || status=1; \
 	done; exit $$status
 
 # A copy of one register with its reset removed must leave a control output unknown

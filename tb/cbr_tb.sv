@@ -282,6 +282,24 @@ module cbr_tb;
   endfunction
 
   // ==========================================================================
+  // Power-up order
+  // ==========================================================================
+  // Both resets are low from time 0. The ring clock's first edge comes late, the
+  // core reset ends after 16 cycles and the ring reset at RING_RELEASE, so that the
+  // core leaves its reset before the stop's reset has acted.
+  localparam real RING_RELEASE = 100.0;
+
+  function automatic real power_up_ring_edge();
+    string name;
+    void'($value$plusargs("test=%s", name));
+    if (name == "reset_ring")
+      return 8.0;
+    if (name == "reset_both")
+      return 25.0;
+    return 0.0;
+  endfunction
+
+  // ==========================================================================
   // Clocks
   // ==========================================================================
   initial begin
@@ -297,8 +315,9 @@ module cbr_tb;
     end
   end
 
+  // The ring clock starts late in the power-up order of the ring and both-reset tests
   initial begin
-    #3.217;
+    #((power_up_ring_edge() > 0) ? power_up_ring_edge() : 3.217);
     forever begin
       ring_clk = 1;
       #5.0;
@@ -3369,6 +3388,7 @@ module cbr_tb;
 
   task automatic test_reset_ring();
     bit [31:0] value;
+    case_power_up();
     agent_defaults();
     agent_ring_percent = 20;
     agent_on = 1;
@@ -3425,6 +3445,7 @@ module cbr_tb;
   endtask
 
   task automatic test_reset_both();
+    case_power_up();
     for (int round = 0; round < 8; round++) begin
       agent_randomize();
       agent_ring_percent = 10;
@@ -3463,6 +3484,24 @@ module cbr_tb;
 
     // Both resets over a crossing INJECT write
     run_case(CASE_SWEEP_BOTH);
+  endtask
+
+  // ==========================================================================
+  // Power-up
+  // ==========================================================================
+  // After the power-up order no injection is armed, since INJECT was never
+  // written, and the first update is written clean
+  task automatic case_power_up();
+    bit [31:0] status;
+    start_case($sformatf("power-up order, ring clock from %0.1f ns", power_up_ring_edge()));
+    ring_read(REG_STATUS, status);
+    if (status[1])
+      fail($sformatf("STATUS reads %h after power-up: an injection is armed with no INJECT written", status));
+    push_update(0, 0, random_line(), '1);
+    wait_updates_taken();
+    wait_cycles(SPACING);
+    fetch_and_check(0, 0);
+    check_status("first update after power-up");
   endtask
 
   // ==========================================================================
@@ -4048,14 +4087,20 @@ module cbr_tb;
     agent_defaults();
     $display("bench: test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
 
-    // Both resets at their minimum lengths from the start
-    ring_reset_request = 1;
-    ring_reset_cycles = 4;
-    ring_reset_access = 0;
-    ring_reset_delay = 0;
+    // Both resets at their minimum lengths from the start, or in the power-up order
+    if (power_up_ring_edge() == 0) begin
+      ring_reset_request = 1;
+      ring_reset_cycles = 4;
+      ring_reset_access = 0;
+      ring_reset_delay = 0;
+    end
     repeat (16) @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1;
+    if (power_up_ring_edge() > 0) begin
+      #(RING_RELEASE - $realtime);
+      ring_rst_n = 1;
+    end
     wait_resets();
     wait_cycles(READY_RISE + 8);
     wait_ring_cycles(RING_SETTLE + 2);

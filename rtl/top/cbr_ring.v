@@ -35,6 +35,8 @@ module cbr_ring (
 );
 
   wire         ring_rst_n;
+  wire         ring_rst_n_core;
+  wire         write_receive_rst_n;
   wire         status_valid;
   wire         status_launch;
   wire         status_load;
@@ -52,6 +54,19 @@ module cbr_ring (
     .reset_pin_n (ring_rst_n_pin),
     .rst_n       (ring_rst_n)
   );
+
+  // Ring reset seen by the core. The core takes no write from the ring while
+  // the ring reset pin is low, because until its own reset has acted the stop
+  // runs on its power-up state, also before ring_clk starts, and may launch.
+  cbr_reset_sync #(
+    .STAGES (3)
+  ) u_ring_reset_core_sync (
+    .clk         (clk),
+    .reset_pin_n (ring_rst_n_pin),
+    .rst_n       (ring_rst_n_core)
+  );
+
+  assign write_receive_rst_n = rst_n & ring_rst_n_core;
 
   // Ring side
   cbr_ring_stop u_stop (
@@ -117,7 +132,7 @@ module cbr_ring (
     .source_valid  (write_valid),
     .source_launch (write_launch),
     .receive_clk   (clk),
-    .receive_rst_n (rst_n),
+    .receive_rst_n (write_receive_rst_n),
     .receive_load  (write_load)
   );
 

@@ -13,6 +13,9 @@ module reset_xcheck_tb;
   localparam int  RING_LOW    = 4;
   localparam int  READY_LIMIT = 64;
 
+  // Power-up order: both resets low from time 0, the ring reset released here
+  localparam real RING_RELEASE = 100.0;
+
   // Watch after each release, and limits of the traffic that follows
   localparam int  CORE_WATCH  = 900;
   localparam int  RING_WATCH  = 64;
@@ -123,13 +126,16 @@ module reset_xcheck_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
-  // The ring clock starts at a phase that the seed picks
+  // The ring clock starts at a phase that the seed picks, or with
+  // +power_up_ring_start at the given time in the power-up order
   real ring_start;
+  bit  power_up = $test$plusargs("power_up_ring_start");
 
   always #(CLK_HALF) clk = ~clk;
 
   initial begin
-    ring_start = $urandom_range(0, 9999) / 1000.0;
+    if (!$value$plusargs("power_up_ring_start=%f", ring_start))
+      ring_start = $urandom_range(0, 9999) / 1000.0;
     #(ring_start);
     forever #(RING_HALF) ring_clk = ~ring_clk;
   end
@@ -150,17 +156,19 @@ module reset_xcheck_tb;
   // Resets
   // ==========================================================================
   // Each reset is asserted after a number of its clock's edges that the seed picks,
-  // and is held for exactly its minimum length. Valids go low with the reset; data
-  // stays unknown throughout.
+  // and is held for exactly its minimum length. In the power-up order both are low
+  // from time 0, and the ring reset is held until RING_RELEASE. Valids go low with the
+  // reset; data stays unknown throughout.
   bit core_released = 0;
   bit ring_released = 0;
   int core_delay;
   int ring_delay;
 
   initial begin
-    core_delay = $urandom_range(2, 60);
+    core_delay = power_up ? 0 : $urandom_range(2, 60);
     repeat (core_delay) @(posedge clk);
-    @(negedge clk);
+    if (!power_up)
+      @(negedge clk);
     rst_n = 1'b0;
     upd_valid = 1'b0;
     drw_begin_valid = 1'b0;
@@ -181,13 +189,18 @@ module reset_xcheck_tb;
   end
 
   initial begin
-    ring_delay = $urandom_range(1, 6);
+    ring_delay = power_up ? 0 : $urandom_range(1, 6);
     repeat (ring_delay) @(posedge ring_clk);
-    @(negedge ring_clk);
+    if (!power_up)
+      @(negedge ring_clk);
     ring_rst_n = 1'b0;
     ring_in_valid = 1'b0;
-    repeat (RING_LOW) @(posedge ring_clk);
-    @(negedge ring_clk);
+    if (power_up) begin
+      #(RING_RELEASE);
+    end else begin
+      repeat (RING_LOW) @(posedge ring_clk);
+      @(negedge ring_clk);
+    end
     if (ring_out_valid !== 1'b0)
       fail($sformatf("ring_out_valid %b at the end of the ring reset", ring_out_valid));
     ring_rst_n = 1'b1;
@@ -228,6 +241,16 @@ module reset_xcheck_tb;
     end
   end
 
+  // In the power-up order no write is sent on the ring, so the core must load none
+  // from its crossing. The simulator takes an unknown if-condition as false, which
+  // leaves the injection setting known under an unknown load, so the load itself
+  // is watched from the end of the core reset on.
+  always @(negedge clk) begin
+    if (power_up && core_released && core_cycles < CORE_WATCH && dut.u_ring.write_load !== 1'b0)
+      fail($sformatf("core loads a write from the ring (load %b) %0d cycles after the core reset, with none sent",
+                     dut.u_ring.write_load, core_cycles));
+  end
+
   always @(negedge ring_clk) begin
     if (ring_released && ring_cycles < RING_WATCH) begin
       ring_cycles++;
@@ -241,23 +264,29 @@ module reset_xcheck_tb;
   // ==========================================================================
   // Traffic after the resets
   // ==========================================================================
-  // One draw binds the eight initial versions, fetches line 0 of slot 0's version on
-  // each port and ends. A line never written returns zeros. Inputs change in the
-  // middle of a cycle, and a transfer is the next rising edge with the ready high.
+  // One update writes line 1 of slot 0 whole. One draw then binds the eight versions,
+  // fetches line 0 of slot 0's version on port 0 and line 1 on port 1, and ends. A line
+  // never written returns zeros, and the written line returns clean, since no
+  // injection was armed. Inputs change in the middle of a cycle, and a transfer is the
+  // next rising edge with the ready high.
+  localparam logic [511:0] UPDATE_DATA = {16{32'hC3A5_0F69}};
+
   int binds = 0;
   int returns = 0;
+  int updates = 0;
 
-  task automatic fetch(input int port, input logic [6:0] version);
+  task automatic fetch(input int port, input logic [6:0] version, input logic [5:0] line,
+                       input logic [512:0] expected);
     int waited;
     @(negedge clk);
     if (port == 0) begin
       fch0_req_valid = 1'b1;
       fch0_req_version = version;
-      fch0_req_line = 6'd0;
+      fch0_req_line = line;
     end else begin
       fch1_req_valid = 1'b1;
       fch1_req_version = version;
-      fch1_req_line = 6'd0;
+      fch1_req_line = line;
     end
     waited = 0;
     while ((port == 0 ? fch0_req_ready : fch1_req_ready) !== 1'b1 && waited < FETCH_LIMIT) begin
@@ -279,8 +308,10 @@ module reset_xcheck_tb;
       fail($sformatf("no return on fch%0d", port));
     end else begin
       returns++;
-      if ((port == 0 ? {fch0_ret_err, fch0_ret_data} : {fch1_ret_err, fch1_ret_data}) !== 513'd0)
-        fail($sformatf("fch%0d return of a line never written is not zero", port));
+      if ((port == 0 ? {fch0_ret_err, fch0_ret_data} : {fch1_ret_err, fch1_ret_data}) !== expected)
+        fail($sformatf("fch%0d return of line %0d is error flag %b data %h, expected %b %h", port, line,
+                       port == 0 ? fch0_ret_err : fch1_ret_err, port == 0 ? fch0_ret_data : fch1_ret_data,
+                       expected[512], expected[511:0]));
     end
   endtask
 
@@ -288,7 +319,31 @@ module reset_xcheck_tb;
     logic [55:0] bound;
     int          waited;
     wait (core_released && ready_cycle > 0);
+
+    // First update after the readys
     @(negedge clk);
+    upd_valid = 1'b1;
+    upd_slot = 3'd0;
+    upd_line = 6'd1;
+    upd_data = UPDATE_DATA;
+    upd_be = '1;
+    waited = 0;
+    while (upd_ready !== 1'b1 && waited < FETCH_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    @(negedge clk);
+    upd_valid = 1'b0;
+    upd_slot = 'x;
+    upd_line = 'x;
+    upd_data = 'x;
+    upd_be = 'x;
+    if (waited == FETCH_LIMIT)
+      fail("update after the core reset not taken");
+    else
+      updates++;
+
+    // Draw over the written slot
     drw_begin_valid = 1'b1;
     drw_begin_id = 6'd5;
     while (drw_begin_ready !== 1'b1)
@@ -308,8 +363,8 @@ module reset_xcheck_tb;
       bound = drw_bind_version;
       if (drw_bind_id !== 6'd5)
         fail($sformatf("bind id %h for begin 5", drw_bind_id));
-      fetch(0, bound[6:0]);
-      fetch(1, bound[6:0]);
+      fetch(0, bound[6:0], 6'd0, 513'd0);
+      fetch(1, bound[6:0], 6'd1, {1'b0, UPDATE_DATA});
     end
     @(negedge clk);
     drw_done_valid = 1'b1;
@@ -320,8 +375,9 @@ module reset_xcheck_tb;
   end
 
   // Reads of STATUS and a counter as soon as the stop has left its reset, which it does
-  // some ring edges after the pin, before a status copy is due; then of ID and again of
-  // STATUS once the copies run. Each read is a message of one ring cycle.
+  // some ring edges after the pin, before a status copy is due; then of ID, STATUS and
+  // INJECT once the copies run. No injection may then be armed or set, since none was
+  // written. Each read is a message of one ring cycle.
   int ring_answers = 0;
 
   task automatic ring_read(input logic [15:0] address, output logic [31:0] data);
@@ -359,6 +415,11 @@ module reset_xcheck_tb;
     if (data !== 32'h43425201)
       fail($sformatf("ID reads %h", data));
     ring_read(16'h0C01, data);
+    if (data !== 32'd0)
+      fail($sformatf("STATUS reads %h once the copies run, where core_reset and inject_armed must be 0", data));
+    ring_read(16'h0C08, data);
+    if (data !== 32'd0)
+      fail($sformatf("INJECT reads %h with no write to it", data));
   end
 
   // ==========================================================================
@@ -372,9 +433,16 @@ module reset_xcheck_tb;
         fail($sformatf("watch not complete after %0d cycles: %0d core, %0d ring", ALL_LIMIT, core_cycles, ring_cycles));
       end
     join_any
-    if (binds != 1 || returns != 2 || ring_answers != 4)
-      fail($sformatf("traffic after the resets incomplete: %0d binds, %0d returns, %0d ring answers", binds, returns, ring_answers));
-    if (failures == 0)
+    if (updates != 1 || binds != 1 || returns != 2 || ring_answers != 5)
+      fail($sformatf("traffic after the resets incomplete: %0d updates, %0d binds, %0d returns, %0d ring answers",
+                     updates, binds, returns, ring_answers));
+    if (failures == 0 && power_up)
+      $display("RESET_X PASS: %s, %s",
+               $sformatf("both resets from time 0, core reset of %0d cycles, ring reset released at %0.1f ns, ring clock from %0.3f ns",
+                         CORE_LOW, RING_RELEASE, ring_start),
+               $sformatf("%0d core and %0d ring cycles checked, readies high %0d cycles after the core reset",
+                         core_cycles, ring_cycles, ready_cycle));
+    else if (failures == 0)
       $display("RESET_X PASS: %s, %s",
                $sformatf("core reset of %0d cycles after %0d, ring reset of %0d ring cycles after %0d, ring clock %0.3f ns late",
                          CORE_LOW, core_delay, RING_LOW, ring_delay, ring_start),
