@@ -3384,6 +3384,9 @@ module cbr_tb;
 
     // Reset over the ring-to-core crossing
     run_case(CASE_SWEEP_CORE);
+
+    // Status registers in the first ring cycles of a core reset
+    case_status_at_core_reset();
   endtask
 
   task automatic test_reset_ring();
@@ -3487,7 +3490,7 @@ module cbr_tb;
   endtask
 
   // ==========================================================================
-  // Power-up
+  // Power-up and status at a core reset
   // ==========================================================================
   // After the power-up order no injection is armed, since INJECT was never
   // written, and the first update is written clean
@@ -3502,6 +3505,101 @@ module cbr_tb;
     wait_cycles(SPACING);
     fetch_and_check(0, 0);
     check_status("first update after power-up");
+  endtask
+
+  // Status registers at the start of a core reset. rst_n falls 1 ns after a ring
+  // edge, as after a status copy request sampled on that edge, and STATUS is read
+  // in every ring cycle around it with an injection armed, so that a read with
+  // core_reset = 1 and inject_armed = 1 shows a copy read in reset. The first
+  // cycle of the reset comes at the same place after each such fall, since the
+  // fall lies far from the next edge, and each further reset reads one other
+  // register there. A reset of 16 cycles is longer than a ring cycle, so when no
+  // STATUS read around the probe shows it, the probe's cycle did. The edge of the
+  // fall moves over the ring cycles of a copy from one reset to the next.
+  task automatic case_status_at_core_reset();
+    bit [15:0] probe [8] = '{REG_STATUS, REG_CORRECTED, REG_UNCORRECTABLE, REG_LOST,
+                             REG_DROPPED, REG_FREE01, REG_FREE23, REG_INJECT};
+    int        first = -1;
+    start_case("status registers at the start of a core reset");
+    for (int trial = 0; trial < 8; trial++) begin
+      int            shift = trial % 6;
+      int            count = shift + 8;
+      int            place = -1;
+      int            tags [$];
+      bit [15:0]     addresses [$];
+      bit [31:0]     values [$];
+      bit            seen_before;
+      bit            seen_after;
+
+      // A dropped done and an armed injection, so that the copy is not zero
+      expect_status_bit(0, 0, 48, "before a reset of the status sweep");
+      push_done(take_draw_id());
+      arm_injection(2, 0, 8'hff);
+
+      // A read in every ring cycle, the probe in the first one of the reset
+      if (trial > 0)
+        place = shift + first;
+      @(ring_stepped);
+      for (int i = 0; i < count; i++) begin
+        ring_message_t m;
+        m.write = 0;
+        m.addr = (i == place) ? probe[trial] : REG_STATUS;
+        m.data = 32'(random64());
+        m.tag = ring_next_tag;
+        ring_next_tag++;
+        ring_state[m.tag] = 0;
+        ring_queue.push_back(m);
+        tags.push_back(m.tag);
+        addresses.push_back(m.addr);
+      end
+      repeat (shift) @(posedge ring_clk);
+      #1.0;
+      rst_n = 0;
+      repeat (16) @(posedge clk);
+      #(period_ns * 0.5);
+      rst_n = 1;
+
+      // STATUS verdicts
+      seen_before = 0;
+      seen_after = 0;
+      for (int i = 0; i < count; i++) begin
+        while (ring_state[tags[i]] == 0)
+          @(ring_stepped);
+        values.push_back(ring_result[tags[i]]);
+        ring_state.delete(tags[i]);
+        ring_result.delete(tags[i]);
+        if (i == place)
+          continue;
+        if (values[i][0] && values[i][1])
+          fail($sformatf("STATUS reads %h %0d ring cycles after rst_n fell, inject_armed from a copy while core_reset is 1",
+                         values[i], i - shift));
+        if (trial == 0 && first < 0 && values[i][0])
+          first = i - shift;
+        if (i < place)
+          seen_before |= values[i][0];
+        else
+          seen_after |= values[i][0];
+      end
+      if (first < 1 || first > 5) begin
+        fail($sformatf("STATUS.core_reset first reads 1 %0d ring cycles after rst_n fell (-1 for never), outside the reads",
+                       first));
+        break;
+      end
+
+      // Probe verdict
+      if (trial > 0) begin
+        if ((values[place - 1][0] && values[place + 1][0]) || (!seen_before && !seen_after)) begin
+          if (values[place] != 0)
+            fail($sformatf("register %h reads %h in the first ring cycle in which STATUS.core_reset reads 1",
+                           addresses[place], values[place]));
+        end else begin
+          fail($sformatf("the read of register %h was not placed in the core reset (STATUS before %h, after %h)",
+                         addresses[place], values[place - 1], values[place + 1]));
+        end
+      end
+      settle_after_core_reset();
+    end
+    check_status("after the status sweep");
   endtask
 
   // ==========================================================================

@@ -48,9 +48,12 @@ module cbr_ring_stop (
   reg  [10:0]  inject_pending;
   reg          inject_write_pending;
   reg          clear_pending;
-  reg  [31:0]  read_value;
+  reg  [31:0]  copy_value;
+  wire [31:0]  read_value;
   wire         core_rst_n_seen;
   wire         core_in_reset;
+  wire         id_read;
+  wire         status_read;
   wire         stop_hit;
   wire         read_hit;
   wire         write_hit;
@@ -85,21 +88,29 @@ module cbr_ring_stop (
   assign inject_write = write_hit & (ring_in_addr[3:0] == INJECT_ADDR);
   assign clear_write  = write_hit & (ring_in_addr[3:0] == CONTROL_ADDR) & ring_in_data[0];
 
-  // Register read
+  // Copies by address
   always @(*) begin
     case (ring_in_addr[3:0])
-      ID_ADDR:            read_value = ID_VALUE;
-      STATUS_ADDR:        read_value = {30'd0, status_copy[179], core_in_reset};
-      CORRECTED_ADDR:     read_value = status_copy[31:0];
-      UNCORRECTABLE_ADDR: read_value = status_copy[63:32];
-      LOST_ADDR:          read_value = status_copy[95:64];
-      DROPPED_ADDR:       read_value = status_copy[127:96];
-      FREE01_ADDR:        read_value = {6'd0, status_copy[147:138], 6'd0, status_copy[137:128]};
-      FREE23_ADDR:        read_value = {6'd0, status_copy[167:158], 6'd0, status_copy[157:148]};
-      INJECT_ADDR:        read_value = {21'd0, status_copy[178:168]};
-      default:            read_value = 32'd0;
+      STATUS_ADDR:        copy_value = {30'd0, status_copy[179], 1'b0};
+      CORRECTED_ADDR:     copy_value = status_copy[31:0];
+      UNCORRECTABLE_ADDR: copy_value = status_copy[63:32];
+      LOST_ADDR:          copy_value = status_copy[95:64];
+      DROPPED_ADDR:       copy_value = status_copy[127:96];
+      FREE01_ADDR:        copy_value = {6'd0, status_copy[147:138], 6'd0, status_copy[137:128]};
+      FREE23_ADDR:        copy_value = {6'd0, status_copy[167:158], 6'd0, status_copy[157:148]};
+      INJECT_ADDR:        copy_value = {21'd0, status_copy[178:168]};
+      default:            copy_value = 32'd0;
     endcase
   end
+
+  // Register read. Copies read zero while the core is seen in reset, also in
+  // the first such ring cycle, before the copy register has been cleared.
+  assign id_read     = ring_in_addr[3:0] == ID_ADDR;
+  assign status_read = ring_in_addr[3:0] == STATUS_ADDR;
+
+  assign read_value = (id_read ? ID_VALUE : 32'd0)
+                    | (core_in_reset ? 32'd0 : copy_value)
+                    | {31'd0, status_read & core_in_reset};
 
   // ==========================================================================
   // Message stage
