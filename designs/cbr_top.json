@@ -48,7 +48,7 @@
       "+test=ecc",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+96",
       "+test=workload",
       "+test=churn",
       "+test=buffer"

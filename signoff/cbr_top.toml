@@ -73,8 +73,10 @@ reason = "scan flops are swapped in and stitched by location after placement"
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
-# Both reset pins are asynchronous and enter three-stage synchronizers of their own
-# domain. Test modes hold the domains on one clock, so these entries are functional.
+# Both reset pins are asynchronous. The core reset enters a three-stage synchronizer on
+# clk, and the ring reset a two-stage one on ring_clk and a three-stage one on clk, which
+# holds the core side of the write handshake. Test modes hold the domains on one clock,
+# so these entries are functional.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
@@ -85,9 +87,9 @@ reason = "core reset pin into the clk reset synchronizer"
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
-to     = ["u_ring.u_ring_reset_sync.u_sync.stage"]
+to     = ["u_ring.u_ring_reset_sync.u_sync.stage", "u_ring.u_ring_reset_core_sync.u_sync.stage"]
 modes  = ["func"]
-reason = "ring reset pin into the ring_clk reset synchronizer"
+reason = "ring reset pin into the ring_clk reset synchronizer and into the clk one that holds the write receiver"
 
 # The synchronized core reset also reaches the ring stop, which reports the core as in
 # reset, through a synchronizer in the ring_clk domain.

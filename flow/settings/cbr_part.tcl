@@ -102,6 +102,11 @@ set settings(clock_skew)       30
 set settings(clock_wire_layer) M5
 set settings(hold_margin)      5
 
+# Port buffers stay through every repair. With the fetch fence and the scheduler's
+# later write slots in the netlist, a setup repair put an inverter pair in place of
+# the buffer of mq_data[474].
+set settings(keep_port_buffers) 1
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
