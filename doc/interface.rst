@@ -326,7 +326,9 @@ running, resets the ring stop and the ring side of its crossings. No message is
 passed on (``ring_out_valid`` = 0) while the stop is in reset, and messages
 presented at the first three edges of ``ring_clk`` after ``ring_rst_n`` rises may
 be lost. A pending write to ``INJECT`` or ``CONTROL`` that has not reached the
-core is lost. The core is not affected.
+core is lost. The core takes no ring write while ``ring_rst_n`` is low, so no
+write that software did not issue reaches it, whatever state the stop powers up
+in. The core is not affected otherwise.
 
 6.3 Both resets
 ---------------

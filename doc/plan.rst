@@ -82,6 +82,9 @@ Reset           Domain        Synchronizer  Minimum length    Clears
 ``ring_rst_n``  ring stop     2 stages      4 cycles of       the ring stop and
                                             ``ring_clk``      its side of the
                                                               crossings
+``ring_rst_n``  core side of  3 stages on   as above          the core's write
+                the write     ``clk``                         receiver, held in
+                handshake                                     reset
 ==============  ============  ============  ================  ==================
 
 No port accepts a transfer while the logic behind it is in reset. The
