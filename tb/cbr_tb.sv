@@ -3476,6 +3476,12 @@ module cbr_tb;
   // group of eight still visits every lane once, in a random order.
   bit shuffled_order = 0;
 
+  // With one_slot set every update goes to lines 0 to 7 of slot 0 in turn, so
+  // that each begin's new version follows the slot's own update of the cycle
+  // before. The enables leave half of every word unwritten.
+  bit one_slot = 0;
+  localparam bit [63:0] ONE_SLOT_ENABLES = 64'h0f0f_0f0f_0f0f_0f0f;
+
   task automatic run_workload(int cycles, int begin_interval, bit churn, output real fetch_rate, output real merge_rate);
     int      fetching [$];
     int      closing [$];
@@ -3556,7 +3562,10 @@ module cbr_tb;
             lane_order.shuffle();
           line = lane_order[update_index % 8] + 8 * ((update_index / 8 * 3) % 8);
         end
-        push_update(slot, line, random_line(), partial_enables());
+        if (one_slot)
+          push_update(0, update_index % 8, random_line(), ONE_SLOT_ENABLES);
+        else
+          push_update(slot, line, random_line(), partial_enables());
         update_index++;
       end
     end
@@ -3604,6 +3613,16 @@ module cbr_tb;
     $display("FIGURE merges_per_cycle %0.4f", merge_rate);
     check_rates(shuffled_order ? "lanes shuffled" : "lanes in rotation", fetch_rate, merge_rate);
     check_status("end of workload");
+
+    // The same rates with one slot updated throughout
+    start_case("workload with one slot updated throughout");
+    fill_slot(0);
+    one_slot = 1;
+    run_workload(1000 * run_scale, 64, 0, fetch_rate, merge_rate);
+    one_slot = 0;
+    $display("bench: one slot: %0.4f lines and %0.4f merges a cycle", fetch_rate, merge_rate);
+    check_rates("one slot updated throughout", fetch_rate, merge_rate);
+    check_status("end of the one-slot window");
   endtask
 
   task automatic test_churn();

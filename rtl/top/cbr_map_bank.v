@@ -16,7 +16,15 @@ module cbr_map_bank #(
   input  [63:0]    pending,
   input  [639:0]   entries,
   input  [55:0]    slot_versions,
+  input  [7:0]     version_renewed,
   output [7:0]     busy_slots,
+  output [7:0]     old_slots,
+  output [15:0]    read_next,
+
+  // Update in the issue stage, whose word is written ahead when the bank is idle
+  input            stage_fresh,
+  input  [2:0]     stage_slot,
+  input  [5:0]     stage_line,
 
   // Injected check error for the next write of one word
   input            inject_valid,
@@ -106,12 +114,10 @@ module cbr_map_bank #(
   reg [15:0] select_onehot;
   reg        select_write;
   reg        select_increment;
-  reg        select_flip;
-  reg [1:0]  select_flip_entry;
-  reg [5:0]  select_flip_check;
 
   // Write register
   reg        write_valid;
+  reg        write_old;
   reg [2:0]  write_slot;
   reg [7:0]  write_address;
   reg [39:0] write_data;
@@ -145,23 +151,38 @@ module cbr_map_bank #(
   wire        buffer_empty    = buffer_mask == 4'd0;
   wire [15:0] write_candidate = dirty & {16{~write_valid & ~select_valid}};
   wire [15:0] count_candidate = pending_word & {16{buffer_empty & ~select_valid}};
-  wire        pick_write      = |write_candidate;
+
+  // The word of a fresh update in the issue stage is picked in the cycle that
+  // the update goes, so that it is read on the next edge with the update in it.
+  // A new version taken on that edge then finds the word already read with the
+  // present version's address. The pick waits for any other dirty word.
+  wire [3:0]  stage_word      = {stage_slot, stage_line[5]};
+  wire [15:0] stage_onehot    = 16'd1 << stage_word;
+  wire        stage_pick      = stage_fresh & (stage_line[2:0] == BANK_BITS) & ~write_valid & ~select_valid &
+                                ~(|(dirty & ~stage_onehot));
+
+  wire        pick_write      = stage_pick | (|write_candidate);
   wire [15:0] candidate       = pick_write ? write_candidate : count_candidate;
-  wire        select          = |candidate;
+  wire        select          = stage_pick | (|candidate);
   wire [15:0] write_first     = write_candidate & ~(write_candidate - 16'd1);
   wire [15:0] count_first     = count_candidate & ~(count_candidate - 16'd1);
-  wire [15:0] pick_onehot     = pick_write ? write_first : count_first;
+  wire [15:0] pick_onehot     = stage_pick ? stage_onehot : (pick_write ? write_first : count_first);
   // A count pick always has increments pending, so only a write pick looks
   // up its word's flags.
-  wire        pick_pending    = pick_write ? |(write_first & pending_word) : |count_candidate;
-  wire [3:0]  pick            = first_of_sixteen(candidate);
-  wire [15:0] inject_onehot   = 16'd1 << {inject_slot, inject_line[5]};
-  wire        inject_match    = inject_valid & (|(pick_onehot & inject_onehot)) & (inject_line[2:0] == BANK_BITS);
+  wire        pick_pending    = pick_write ? |(pick_onehot & pending_word) : |count_candidate;
+  wire [3:0]  pick            = stage_pick ? stage_word : first_of_sixteen(candidate);
 
-  assign dirty_clear    = pick_write ? pick_onehot : 16'd0;
-  // The injection is consumed by the word's registered selection, a cycle
-  // after the match, and no other word of this bank is selected in between.
-  assign inject_consume = select_valid & select_flip;
+  // A word is clean once it has been read, so an update on the edge of its
+  // pick is in the word as written.
+  assign dirty_clear = (select_valid & select_write) ? select_onehot : 16'd0;
+  assign read_next   = (select & pick_write) ? pick_onehot : 16'd0;
+
+  // Map injection, matched as the word is read
+  wire [15:0] inject_onehot = 16'd1 << {inject_slot, inject_line[5]};
+  wire        select_flip   = select_valid & select_write & inject_valid & (|(select_onehot & inject_onehot)) &
+                              (inject_line[2:0] == BANK_BITS);
+
+  assign inject_consume = select_flip;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -169,13 +190,10 @@ module cbr_map_bank #(
     else
       select_valid <= select;
     if (select) begin
-      select_word       <= pick;
-      select_onehot     <= pick_onehot;
-      select_write      <= pick_write;
-      select_increment  <= buffer_empty & pick_pending;
-      select_flip       <= pick_write & inject_match;
-      select_flip_entry <= inject_line[4:3];
-      select_flip_check <= inject_check;
+      select_word      <= pick;
+      select_onehot    <= pick_onehot;
+      select_write     <= pick_write;
+      select_increment <= buffer_empty & pick_pending;
     end
   end
 
@@ -196,7 +214,7 @@ module cbr_map_bank #(
       assign raw = read_entry(select_onehot, j);
 
       assign word[j*10 +: 10]     = raw[9] ? raw : 10'd0;
-      assign word_flip[j*6 +: 6]  = (select_flip & (select_flip_entry == j)) ? select_flip_check : 6'd0;
+      assign word_flip[j*6 +: 6]  = (select_flip & (inject_line[4:3] == j)) ? inject_check : 6'd0;
       assign word_line[j*9 +: 9]  = raw[8:0];
 
       // The check bits are encoded after the register, at the SRAM's input
@@ -229,15 +247,21 @@ module cbr_map_bank #(
   wire write_go  = write_valid & ~fetch_hit & ~(retire_request & retire_urgent & ~write_urgent);
   wire retire_go = retire_request & ~fetch_hit & ~write_go;
 
+  // A word read before its slot took a new version belongs to the version
+  // superseded then, which stays unbound until the word is written.
+  wire write_superseded = write_old | version_renewed[write_slot];
+
   always @(posedge clk) begin
     if (!rst_n) begin
       write_valid   <= 1'b0;
+      write_old     <= 1'b0;
       write_wait    <= 2'd0;
       write_urgent  <= 1'b0;
       retire_wait   <= 2'd0;
       retire_urgent <= 1'b0;
     end else begin
       write_valid   <= (select_valid & select_write) | (write_valid & ~write_go);
+      write_old     <= ~(select_valid & select_write) & write_valid & ~write_go & write_superseded;
       write_wait    <= (write_valid & ~write_go) ? (write_wait + {1'b0, write_wait != WAIT_LIMIT}) : 2'd0;
       write_urgent  <= write_valid & ~write_go & (write_wait >= WAIT_LIMIT - 1);
       retire_wait   <= (retire_request & ~retire_go) ? (retire_wait + {1'b0, retire_wait != WAIT_LIMIT}) : 2'd0;
@@ -298,11 +322,12 @@ module cbr_map_bank #(
       buffer_mask <= buffer_live & ~(increment_take ? (4'd1 << send_entry) : 4'd0);
   end
 
-  // Slots with a word on its way to the map
+  // Slots with a word on its way to the map, and with one of a superseded version
   generate
     for (w = 0; w < 8; w = w + 1) begin : g_busy
       assign busy_slots[w] = (select_valid & select_write & (select_slot == w)) |
                              (write_valid & (write_slot == w));
+      assign old_slots[w]  = write_valid & write_superseded & (write_slot == w);
     end
   endgenerate
 

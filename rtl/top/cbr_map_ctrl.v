@@ -14,8 +14,11 @@ module cbr_map_ctrl (
   input  [55:0]    slot_versions,
   output [127:0]   dirty_clear,
   output [511:0]   pending_clear,
+  input  [7:0]     version_renewed,
   output [7:0]     slot_bind_clean,
-  output reg [7:0] slot_clean_q,
+  output [7:0]     slot_old,
+  output reg [7:0] slot_copy_ready_q,
+  output reg       stage_read_q,
 
   // Issue stage
   output [7:0]     clear_valid,
@@ -23,6 +26,8 @@ module cbr_map_ctrl (
   output [47:0]    clear_line,
   input  [2:0]     stage_slot,
   input  [5:0]     stage_line,
+  input            stage_update,
+  input            stage_fresh,
   output           stage_cleared,
   input            inject_set,
   input  [5:0]     inject_check,
@@ -62,7 +67,9 @@ module cbr_map_ctrl (
     end
   end
 
-  wire [63:0] busy_slots;
+  wire [63:0]  busy_slots;
+  wire [63:0]  old_slots;
+  wire [127:0] read_next;
 
   // Update of the last edge, for the increment buffers
   reg        cancel_valid;
@@ -113,7 +120,13 @@ module cbr_map_ctrl (
         .pending             (pending),
         .entries             (entries),
         .slot_versions       (slot_versions),
+        .version_renewed     (version_renewed),
         .busy_slots          (busy_slots[b*8 +: 8]),
+        .old_slots           (old_slots[b*8 +: 8]),
+        .read_next           (read_next[b*16 +: 16]),
+        .stage_fresh         (stage_fresh),
+        .stage_slot          (stage_slot),
+        .stage_line          (stage_line),
         .inject_valid        (inject_valid),
         .inject_slot         (inject_slot),
         .inject_line         (inject_line),
@@ -160,14 +173,18 @@ module cbr_map_ctrl (
 
   // A slot is clean when no word of it is dirty or on its way to the map
   wire [7:0] slot_clean;
+  reg  [7:0] slot_clean_q;
 
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_clean
       wire [7:0] busy;
+      wire [7:0] old;
       for (b = 0; b < 8; b = b + 1) begin : g_busy
         assign busy[b] = busy_slots[b*8 + s];
+        assign old[b]  = old_slots[b*8 + s];
       end
       assign slot_clean[s] = ~(|slot_dirty[s*16 +: 16]) & ~(|busy);
+      assign slot_old[s]   = |old;
 
       // For the binds, from registers only: the copy of the last cycle, unless
       // an update of the last edge made a word of the slot dirty since.
@@ -180,6 +197,37 @@ module cbr_map_ctrl (
       slot_clean_q <= 8'd0;
     else
       slot_clean_q <= slot_clean;
+  end
+
+  // Slots ready for a new version on the next edge
+  // Every word of the slot that is still dirty after this edge must be read
+  // on the next edge, before a new version changes the slot's registers and
+  // address. The word of the update in the issue stage is flagged apart, and
+  // the issue stage needs it read only when that update went.
+  wire [127:0] unread;
+  wire [7:0]   copy_ready;
+  wire [15:0]  stage_bank_next = read_next[stage_line[2:0]*16 +: 16];
+
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : g_ready
+      for (h = 0; h < 2; h = h + 1) begin : g_half
+        for (b = 0; b < 8; b = b + 1) begin : g_bank
+          localparam integer WORD = s*16 + h*8 + b;
+          assign unread[WORD] = slot_dirty[WORD] & ~dirty_clear[WORD] & ~read_next[b*16 + s*2 + h];
+        end
+      end
+      assign copy_ready[s] = ~(|unread[s*16 +: 16]);
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slot_copy_ready_q <= 8'd0;
+      stage_read_q      <= 1'b0;
+    end else begin
+      slot_copy_ready_q <= copy_ready;
+      stage_read_q      <= stage_update & stage_bank_next[{stage_slot, stage_line[5]}];
+    end
   end
 
 endmodule

@@ -213,10 +213,14 @@ module cbr_top (
   wire [127:0]  slot_dirty;
   wire [5119:0] slot_entries;
   wire [7:0]    slot_bind_clean;
-  wire [7:0]    slot_clean_q;
+  wire [7:0]    slot_old;
+  wire [7:0]    slot_copy_ready_q;
+  wire          stage_read_q;
   wire          stage_cleared;
   wire [2:0]    stage_slot;
   wire [5:0]    stage_line;
+  wire          stage_update;
+  wire          stage_fresh;
 
   // Versions, pools and counts
   wire        free_valid;
@@ -418,7 +422,8 @@ module cbr_top (
     .bound_released     (bound_released),
     .version_renewed    (version_renewed),
     .slot_versions      (slot_versions),
-    .slot_clean_q       (slot_clean_q),
+    .slot_copy_ready_q  (slot_copy_ready_q),
+    .stage_read_q       (stage_read_q),
     .slot_pending_any_q (slot_pending_any_q),
     .write_valid        (write_valid),
     .write_slot         (write_slot),
@@ -430,6 +435,8 @@ module cbr_top (
     .begin_now          (begin_now),
     .stage_slot_out     (stage_slot),
     .stage_line_out     (stage_line),
+    .stage_update_out   (stage_update),
+    .stage_fresh_out    (stage_fresh),
     .stage_cleared      (stage_cleared),
     .free_valid         (free_valid),
     .free_version       (free_version),
@@ -583,36 +590,41 @@ module cbr_top (
   );
 
   cbr_map_ctrl u_map_ctrl (
-    .clk             (clk),
-    .rst_n           (east_rst_n[3]),
-    .scan_en         (scan_en),
-    .slot_dirty      (slot_dirty),
-    .slot_pending    (slot_pending),
-    .slot_entries    (slot_entries),
-    .slot_versions   (slot_versions),
-    .dirty_clear     (dirty_clear),
-    .pending_clear   (pending_clear),
-    .slot_bind_clean (slot_bind_clean),
-    .slot_clean_q    (slot_clean_q),
-    .clear_valid     (clear_valid),
-    .clear_slot      (clear_slot),
-    .clear_line      (clear_line),
-    .stage_slot      (stage_slot),
-    .stage_line      (stage_line),
-    .stage_cleared   (stage_cleared),
-    .inject_set      (map_inject_set),
-    .update_valid    (write_valid),
-    .inject_check    (map_inject_check),
-    .increment_valid (increment_valid),
-    .increment_line  (increment_line),
-    .increment_take  (increment_take),
-    .fetch_hit       (fetch_hit),
-    .fetch_address   (fetch_address),
-    .retire_request  (retire_request),
-    .retire_address  (retire_address),
-    .retire_grant    (retire_grant),
-    .bank_reserved   (bank_reserved),
-    .bank_rdata      (bank_rdata)
+    .clk               (clk),
+    .rst_n             (east_rst_n[3]),
+    .scan_en           (scan_en),
+    .slot_dirty        (slot_dirty),
+    .slot_pending      (slot_pending),
+    .slot_entries      (slot_entries),
+    .slot_versions     (slot_versions),
+    .dirty_clear       (dirty_clear),
+    .pending_clear     (pending_clear),
+    .version_renewed   (version_renewed),
+    .slot_bind_clean   (slot_bind_clean),
+    .slot_old          (slot_old),
+    .slot_copy_ready_q (slot_copy_ready_q),
+    .stage_read_q      (stage_read_q),
+    .clear_valid       (clear_valid),
+    .clear_slot        (clear_slot),
+    .clear_line        (clear_line),
+    .stage_slot        (stage_slot),
+    .stage_line        (stage_line),
+    .stage_update      (stage_update),
+    .stage_fresh       (stage_fresh),
+    .stage_cleared     (stage_cleared),
+    .inject_set        (map_inject_set),
+    .update_valid      (write_valid),
+    .inject_check      (map_inject_check),
+    .increment_valid   (increment_valid),
+    .increment_line    (increment_line),
+    .increment_take    (increment_take),
+    .fetch_hit         (fetch_hit),
+    .fetch_address     (fetch_address),
+    .retire_request    (retire_request),
+    .retire_address    (retire_address),
+    .retire_grant      (retire_grant),
+    .bank_reserved     (bank_reserved),
+    .bank_rdata        (bank_rdata)
   );
 
   cbr_crossbar u_crossbar (
@@ -653,6 +665,7 @@ module cbr_top (
     .bind_room           (bind_room),
     .slot_versions       (slot_versions),
     .slot_clean          (slot_bind_clean),
+    .slot_old            (slot_old),
     .alloc_valid         (version_take),
     .alloc_version       (free_version),
     .version_nonzero     (version_nonzero),

@@ -28,6 +28,7 @@ module cbr_tracker (
   // Slot state
   input  [55:0]     slot_versions,
   input  [7:0]      slot_clean,
+  input  [7:0]      slot_old,
 
   // Versions
   input             alloc_valid,
@@ -90,9 +91,10 @@ module cbr_tracker (
   wire [5:0]  head_id       = head[61:56];
   wire [55:0] head_versions = head[55:0];
 
-  // A slot that has moved on had every word of the bound version written first.
-  // The clean flags come from registers, so they lag by a cycle. Each entry
-  // finds its own readiness, and the head's is selected after the register.
+  // A slot that has moved on has every word of the bound version written once
+  // no word of a superseded version waits in a bank. The clean flags come
+  // from registers, so they lag by a cycle. Each entry finds its own
+  // readiness, and the head's is selected after the register.
   wire [3:0] entry_ready;
 
   generate
@@ -100,7 +102,7 @@ module cbr_tracker (
       wire [7:0] slot_ready;
       genvar k;
       for (k = 0; k < 8; k = k + 1) begin : g_slot
-        assign slot_ready[k] = (queue_entry[e][k*7 +: 7] != slot_versions[k*7 +: 7]) | slot_clean[k];
+        assign slot_ready[k] = ((queue_entry[e][k*7 +: 7] != slot_versions[k*7 +: 7]) & ~slot_old[k]) | slot_clean[k];
       end
       assign entry_ready[e] = ~in_flight[queue_entry[e][61:56]] & (&slot_ready);
     end

@@ -39,7 +39,8 @@ module cbr_update_issue (
   input  [7:0]       bound_released,
   input  [7:0]       version_renewed,
   input  [55:0]      slot_versions,
-  input  [7:0]       slot_clean_q,
+  input  [7:0]       slot_copy_ready_q,
+  input              stage_read_q,
   input  [7:0]       slot_pending_any_q,
   output             write_valid,
   output [2:0]       write_slot,
@@ -53,6 +54,8 @@ module cbr_update_issue (
   // Stage line, and its increment sent on this edge
   output [2:0]       stage_slot_out,
   output [5:0]       stage_line_out,
+  output             stage_update_out,
+  output             stage_fresh_out,
   input              stage_cleared,
 
   // Versions
@@ -200,7 +203,10 @@ module cbr_update_issue (
   wire       pool_ok    = ~new_line | (|(stage_pools & pool_avail));
   wire       credit_ok  = |(stage_pools & credit_avail);
   wire       queue_ok   = ~new_line | (|(stage_parts & queue_room));
-  wire       version_ok = ~new_version | ((|(stage_slots & slot_clean_q & ~slot_pending_any_q)) & ~same_slot & free_valid);
+  // A new version right after an update of its slot needs that update's word
+  // read on this edge, and right after the slot's own copy the copied row
+  wire       version_ok = ~new_version | ((|(stage_slots & slot_copy_ready_q & ~slot_pending_any_q)) & ~copied &
+                                          (~same_slot | stage_read_q) & free_valid);
   wire       update_ok  = ~stage_update | (pool_ok & credit_ok & queue_ok & version_ok);
   wire       begin_ok   = ~stage_begin | bind_room;
   wire       go         = stage_valid & update_ok & begin_ok;
@@ -414,8 +420,10 @@ module cbr_update_issue (
   assign version_take       = go & new_version;
   assign version_wait       = stage_valid & new_version;
 
-  assign stage_slot_out  = stage_slot;
-  assign stage_line_out  = stage_line;
+  assign stage_slot_out   = stage_slot;
+  assign stage_line_out   = stage_line;
+  assign stage_update_out = stage_valid & stage_update;
+  assign stage_fresh_out  = fresh & stage_update;
 
   // Pools, credits and count commands
   genvar index;
@@ -571,11 +579,12 @@ module cbr_update_issue (
       checked <= 1'b1;
   end
 
-  // A new version copies a row whose 16 map words are written and whose
-  // increments are all sent
-  new_version_on_clean_row: assert property (@(posedge clk) disable iff (!rst_n || !checked)
-    version_take |-> slot_clean_q[stage_slot] & ~slot_pending_any_q[stage_slot] & free_valid)
-    else $error("slot %0d took a new version over unwritten words or unsent increments", stage_slot);
+  // A new version copies a row whose 16 map words are read for their writes
+  // and whose increments are all sent
+  new_version_on_read_row: assert property (@(posedge clk) disable iff (!rst_n || !checked)
+    version_take |-> slot_copy_ready_q[stage_slot] & ~slot_pending_any_q[stage_slot] & ~copied &
+                     (~same_slot | stage_read_q) & free_valid)
+    else $error("slot %0d took a new version over unread words or unsent increments", stage_slot);
 
   // A replaced line whose increment is unsent gets no decrement
   no_decrement_for_unsent_increment: assert property (@(posedge clk) disable iff (!rst_n || !checked)
