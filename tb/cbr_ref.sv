@@ -321,21 +321,30 @@ class cbr_ref;
 
     // Injection
     if (inject_mode != 0) begin
-      if (inject_map) begin
+      if (inject_map)
         row.entry_state[line] = in_place ? 2'(UNKNOWN) : 2'(inject_mode);
-      end else begin
-        // A word that this update poisons carries check bits 0 and 1 flipped
-        // already, so a single flip leaves a check-bit error and a double
-        // flip a clean word.
-        for (int w = 0; w < 8; w++)
-          if (inject_words[w])
-            case (target.word_state[w])
-              CLEAN:   target.word_state[w] = 2'(inject_mode);
-              DOUBLE:  target.word_state[w] = (inject_mode == SINGLE) ? 2'(SINGLE) : 2'(CLEAN);
-              default: target.word_state[w] = 2'(UNKNOWN);
-            endcase
-      end
+      else
+        flip_words(target, inject_mode, inject_words);
     end
+  endfunction
+
+  // Line injection on the words as the update wrote them. A word that the
+  // update poisons carries check bits 0 and 1 flipped already, so a single
+  // flip leaves a check-bit error and a double flip a clean word.
+  function void flip_words(storage_line target, int inject_mode, bit [7:0] inject_words);
+    for (int w = 0; w < 8; w++)
+      if (inject_words[w])
+        case (target.word_state[w])
+          CLEAN:   target.word_state[w] = 2'(inject_mode);
+          DOUBLE:  target.word_state[w] = (inject_mode == SINGLE) ? 2'(SINGLE) : 2'(CLEAN);
+          default: target.word_state[w] = 2'(UNKNOWN);
+        endcase
+  endfunction
+
+  // Line injection of the last update to a slot's line, given once the bench
+  // knows which injection that update took
+  function void inject_last_update(int slot, int line, int inject_mode, bit [7:0] inject_words);
+    flip_words(current[slot].entry[line], inject_mode, inject_words);
   endfunction
 
   // Words of a slot's current line upset in storage, with single or double errors

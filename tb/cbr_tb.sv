@@ -3273,6 +3273,114 @@ module cbr_tb;
 
     case_entry_upsets();
     case_stored_upsets();
+    case_inject_rewritten();
+    case_inject_behind_waiting();
+  endtask
+
+  // INJECT written again around the use of the armed injection. The second
+  // write arms one injection for the next update accepted after it reaches
+  // the core, also when it arrives in the core cycle of the first one's use
+  // (interface specification, section 8). Each trial puts the second write
+  // on the ring at a ring edge that lies a fixed part of a core cycle after a
+  // core edge, so that the clocks keep their timing from trial to trial, and
+  // offers the update REWRITE_LAST down to REWRITE_LAST - REWRITE_POINTS + 1
+  // core cycles later, one count a trial. Once the write has certainly
+  // arrived and a status copy from after it has crossed, STATUS tells whether
+  // the update came before the write and took the first setting, so that the
+  // next update takes the second, or came after it and took the second.
+  localparam int  REWRITE_LAST   = 27;
+  localparam int  REWRITE_POINTS = 8;
+  localparam real REWRITE_PHASE  = 0.05;
+
+  realtime clk_rise_time = 0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  task automatic case_inject_rewritten();
+    bit [31:0] second = {21'd0, 8'hf0, 1'b0, 2'd2};
+    bit [31:0] status;
+    int        first_taken = 0;
+    int        draw;
+    start_case("ecc INJECT written again as the armed injection is taken");
+    for (int k = 0; k < REWRITE_POINTS; k++) begin
+      int  line = 2 * k;
+      real phase;
+      arm_injection_quick(1, 0, 8'h0f);
+
+      // Ring edges step by about half a core cycle against the core edges
+      for (int tries = 0; tries < 8; tries++) begin
+        @(ring_stepped);
+        phase = ($realtime - clk_rise_time) / period_ns;
+        if (phase >= REWRITE_PHASE && phase < REWRITE_PHASE + 0.45)
+          break;
+      end
+      ring_queue.push_back('{1'b1, REG_INJECT, second, 0});
+      while (ring_queue.size() > 0)
+        @(stepped);
+      wait_cycles(REWRITE_LAST - k);
+      inject_mode = 0;
+      push_update(6, line, random_line(), '1);
+      wait_updates_taken();
+
+      // The write reaches the core within 16 ring cycles of the stop, and a
+      // copy is sampled at least once in every 16
+      wait_ring_cycles(32);
+      ring_read(REG_STATUS, status);
+      if (status[1]) begin
+        model.inject_last_update(6, line, 1, 8'h0f);
+        inject_mode = 2;
+        inject_map = 0;
+        inject_words = 8'hf0;
+        first_taken++;
+      end else begin
+        model.inject_last_update(6, line, 2, 8'hf0);
+      end
+      $display("bench: update %0d cycles after the second INJECT write took the %s setting", REWRITE_LAST - k,
+               status[1] ? "first" : "second");
+      push_update(6, line + 1, random_line(), '1);
+      wait_updates_taken();
+    end
+    wait_disarmed();
+    if (first_taken == 0 || first_taken == REWRITE_POINTS)
+      fail($sformatf("every update of the INJECT sweep took the %s setting, so the sweep missed the write's arrival",
+                     first_taken == 0 ? "second" : "first"));
+    open_draw(draw);
+    for (int l = 0; l < 2 * REWRITE_POINTS; l++)
+      push_fetch(l % 2, draw, 6, l);
+    close_draw(draw);
+    check_status("INJECT written again as the armed injection is taken");
+  endtask
+
+  // An injection armed while accepted updates wait inside for free versions
+  // goes to the first update accepted after the write, not to the first one
+  // that leaves the queue. Fifteen draws, each followed by an update to every
+  // slot, take all 128 versions, so the updates after the sixteenth wait
+  // inside, and the update after the INJECT write transfers once the draws
+  // end.
+  task automatic case_inject_behind_waiting();
+    int draw [16];
+    int reader;
+    start_case("ecc injection armed while updates wait for versions");
+    fresh_core();
+    for (int r = 0; r < 16; r++) begin
+      open_draw(draw[r]);
+      for (int s = 0; s < ((r < 15) ? 8 : 4); s++)
+        push_update(s, 56 - 2 * s, random_line(), partial_enables());
+      wait_updates_taken();
+    end
+    arm_injection(2, 0, 8'hff);
+    push_update(3, 50, random_line(), '1);
+    for (int r = 0; r < 16; r++)
+      close_draw(draw[r]);
+    wait_updates_taken();
+    wait_disarmed();
+    open_draw(reader);
+    for (int s = 0; s < 4; s++)
+      push_fetch(s % 2, reader, s, 56 - 2 * s);
+    push_fetch(0, reader, 3, 50);
+    close_draw(reader);
+    check_status("injection armed while updates wait for versions");
   endtask
 
   // ==========================================================================
@@ -4057,7 +4165,7 @@ module cbr_tb;
         "free_race":                  watchdog_cycles = 30000;
         "buffer":                     watchdog_cycles = 80000;
         "random":                     watchdog_cycles = 4000 * seed_list.size() * (phases + 2);
-        "ecc":                        watchdog_cycles = 55000;
+        "ecc":                        watchdog_cycles = 70000;
         "reset_core", "reset_both":   watchdog_cycles = 90000;
         default:                      watchdog_cycles = 150000;
       endcase

@@ -33,10 +33,21 @@ module cbr_ingress (
   input  [7:0]     bound_released,
   input  [7:0]     version_renewed,
 
+  // Injection armed in the core, and an update accepted on the last edge
+  input            inject_armed,
+  input  [1:0]     inject_mode,
+  input            inject_target,
+  input  [7:0]     inject_words,
+  output           update_accepted,
+
   // Issue side
   output [511:0]   head_data,
   output [63:0]    head_be,
   output           head_full,
+  output           head_inject,
+  output [1:0]     head_inject_mode,
+  output           head_inject_target,
+  output [7:0]     head_inject_words,
   input            head_pop,
 
   // Entries not yet decided, and decisions a cycle late
@@ -78,6 +89,8 @@ module cbr_ingress (
   reg [5:0]  entry_id     [0:ENTRIES-1];
   reg [7:0]  entry_kept   [0:ENTRIES-1];
   reg        entry_full   [0:ENTRIES-1];
+  reg        entry_inject [0:ENTRIES-1];
+  reg [10:0] entry_setting [0:ENTRIES-1];
 
   wire [511:0] entry_data [0:ENTRIES-1];
   wire [63:0]  entry_be   [0:ENTRIES-1];
@@ -155,6 +168,24 @@ module cbr_ingress (
       end
       if (written[index])
         entry_id[index] <= pin_id;
+    end
+  end
+
+  // Injection
+  // The first update accepted after an INJECT write reaches the core takes
+  // the armed injection with the setting of that edge, and the core disarms
+  // on the same edge unless a new write arrives on it. The update carries the
+  // setting, so a later write changes only what the next update takes.
+  assign update_accepted = pin_update & (|written);
+
+  always @(posedge clk) begin
+    for (index = 0; index < ENTRIES; index = index + 1) begin
+      if (!entry_rst_n)
+        entry_inject[index] <= 1'b0;
+      else if (written[index])
+        entry_inject[index] <= pin_update & inject_armed;
+      if (written[index])
+        entry_setting[index] <= {inject_words, inject_target, inject_mode};
     end
   end
 
@@ -245,6 +276,13 @@ module cbr_ingress (
   assign head_data = head_popped ? entry_data[head_next] : entry_data[head_pointer];
   assign head_be   = head_popped ? entry_be[head_next] : entry_be[head_pointer];
   assign head_full = head_popped ? entry_full[head_next] : entry_full[head_pointer];
+
+  wire [10:0] head_setting = head_popped ? entry_setting[head_next] : entry_setting[head_pointer];
+
+  assign head_inject        = head_popped ? entry_inject[head_next] : entry_inject[head_pointer];
+  assign head_inject_mode   = head_setting[1:0];
+  assign head_inject_target = head_setting[2];
+  assign head_inject_words  = head_setting[10:3];
 
   // ==========================================================================
   // Assertions

@@ -133,6 +133,8 @@ module cbr_ring_core (
   assign inject_write = write_valid & write_received[11];
 
   // Injection setting
+  // The taken input is high for every update accepted on the last edge, which
+  // takes the armed injection if there is one. A write on that edge wins.
   always @(posedge clk) begin
     if (!rst_n) begin
       inject_armed  <= 1'b0;

@@ -179,6 +179,10 @@ module cbr_top (
   wire [511:0] head_data;
   wire [63:0]  head_be;
   wire         head_full;
+  wire         head_inject;
+  wire [1:0]   head_inject_mode;
+  wire         head_inject_target;
+  wire [7:0]   head_inject_words;
   wire         head_pop;
   wire [2:0]   queued;
   wire         queue_write;
@@ -263,7 +267,7 @@ module cbr_top (
   wire [1:0]  inject_mode;
   wire        inject_target;
   wire [7:0]  inject_words;
-  wire        inject_taken;
+  wire        update_accepted;
   wire        map_inject_set;
   wire [5:0]  map_inject_check;
 
@@ -327,36 +331,45 @@ module cbr_top (
   // ==========================================================================
 
   cbr_ingress u_ingress (
-    .clk             (clk),
-    .rst_n           (west_rst_n[0]),
-    .entry_rst_n     (west_rst_n[16]),
-    .scan_en         (scan_en),
-    .upd_valid       (upd_valid),
-    .upd_slot        (upd_slot),
-    .upd_line        (upd_line),
-    .upd_data        (upd_data),
-    .upd_be          (upd_be),
-    .upd_ready       (upd_ready),
-    .drw_begin_valid (drw_begin_valid),
-    .drw_begin_id    (drw_begin_id),
-    .drw_begin_ready (drw_begin_ready),
-    .look_valid      (look_valid),
-    .look_update     (look_update),
-    .look_begin      (look_begin),
-    .look_slot       (look_slot),
-    .look_line       (look_line),
-    .look_id         (look_id),
-    .look_kept       (look_kept),
-    .look_take       (look_take),
-    .bound_released  (bound_released),
-    .version_renewed (version_renewed),
-    .head_data       (head_data),
-    .head_be         (head_be),
-    .head_full       (head_full),
-    .head_pop        (head_pop),
-    .queued          (queued),
-    .queue_write     (queue_write),
-    .decided         (decided)
+    .clk                (clk),
+    .rst_n              (west_rst_n[0]),
+    .entry_rst_n        (west_rst_n[16]),
+    .scan_en            (scan_en),
+    .upd_valid          (upd_valid),
+    .upd_slot           (upd_slot),
+    .upd_line           (upd_line),
+    .upd_data           (upd_data),
+    .upd_be             (upd_be),
+    .upd_ready          (upd_ready),
+    .drw_begin_valid    (drw_begin_valid),
+    .drw_begin_id       (drw_begin_id),
+    .drw_begin_ready    (drw_begin_ready),
+    .look_valid         (look_valid),
+    .look_update        (look_update),
+    .look_begin         (look_begin),
+    .look_slot          (look_slot),
+    .look_line          (look_line),
+    .look_id            (look_id),
+    .look_kept          (look_kept),
+    .look_take          (look_take),
+    .bound_released     (bound_released),
+    .version_renewed    (version_renewed),
+    .inject_armed       (inject_armed),
+    .inject_mode        (inject_mode),
+    .inject_target      (inject_target),
+    .inject_words       (inject_words),
+    .update_accepted    (update_accepted),
+    .head_data          (head_data),
+    .head_be            (head_be),
+    .head_full          (head_full),
+    .head_inject        (head_inject),
+    .head_inject_mode   (head_inject_mode),
+    .head_inject_target (head_inject_target),
+    .head_inject_words  (head_inject_words),
+    .head_pop           (head_pop),
+    .queued             (queued),
+    .queue_write        (queue_write),
+    .decided            (decided)
   );
 
   cbr_slot_table u_slot_table (
@@ -409,6 +422,10 @@ module cbr_top (
     .head_data          (head_data),
     .head_be            (head_be),
     .head_full          (head_full),
+    .head_inject        (head_inject),
+    .head_inject_mode   (head_inject_mode),
+    .head_inject_target (head_inject_target),
+    .head_inject_words  (head_inject_words),
     .head_pop           (head_pop),
     .look_slots         (look_slots),
     .look_words         (look_words),
@@ -456,11 +473,6 @@ module cbr_top (
     .bind_push          (bind_push),
     .bind_id            (bind_id),
     .bind_versions      (bind_versions),
-    .inject_armed       (inject_armed),
-    .inject_mode        (inject_mode),
-    .inject_target      (inject_target),
-    .inject_words       (inject_words),
-    .inject_taken       (inject_taken),
     .map_inject_set     (map_inject_set),
     .map_inject_check   (map_inject_check),
     .mq_valid           (mq_valid),
@@ -900,7 +912,7 @@ module cbr_top (
     .inject_mode          (inject_mode),
     .inject_target        (inject_target),
     .inject_words         (inject_words),
-    .inject_taken         (inject_taken)
+    .inject_taken         (update_accepted)
   );
 
 endmodule

@@ -20,6 +20,10 @@ module cbr_update_issue (
   input  [511:0]     head_data,
   input  [63:0]      head_be,
   input              head_full,
+  input              head_inject,
+  input  [1:0]       head_inject_mode,
+  input              head_inject_target,
+  input  [7:0]       head_inject_words,
   output             head_pop,
 
   // Slot table reads, one for each map bank
@@ -84,12 +88,7 @@ module cbr_update_issue (
   output [5:0]       bind_id,
   output [55:0]      bind_versions,
 
-  // Injection
-  input              inject_armed,
-  input  [1:0]       inject_mode,
-  input              inject_target,
-  input  [7:0]       inject_words,
-  output reg         inject_taken,
+  // Map injection
   output             map_inject_set,
   output [5:0]       map_inject_check,
 
@@ -173,8 +172,6 @@ module cbr_update_issue (
   reg        copied;
   reg        begun;
   reg [9:0]  last_entry;
-
-  reg        inject_block;
 
   // Lookup corrected for the last operation
   // The lookup was taken before the last operation wrote the slot table. A
@@ -460,30 +457,21 @@ module cbr_update_issue (
   assign bind_id   = stage_id;
 
   // Injection
-  wire        inject_use    = go & stage_update & inject_armed & ~inject_block;
-  wire        inject_single = inject_mode == 2'd1;
-  wire        inject_double = inject_mode == 2'd2;
+  // The ingress gives the armed injection to the first update accepted after
+  // it, with the setting of that edge, and the update carries it here.
+  wire        inject_use    = go & stage_update & head_inject;
+  wire        inject_single = head_inject_mode == 2'd1;
+  wire        inject_double = head_inject_mode == 2'd2;
   wire [15:0] line_flip;
 
   generate
     for (index = 0; index < 8; index = index + 1) begin : g_flip
-      assign line_flip[2*index]   = inject_words[index] & (inject_single | inject_double);
-      assign line_flip[2*index+1] = inject_words[index] & inject_double;
+      assign line_flip[2*index]   = head_inject_words[index] & (inject_single | inject_double);
+      assign line_flip[2*index+1] = head_inject_words[index] & inject_double;
     end
   endgenerate
 
-  // The armed flag stays high until the ring stop sees the taken pulse
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      inject_taken <= 1'b0;
-      inject_block <= 1'b0;
-    end else begin
-      inject_taken <= inject_use;
-      inject_block <= inject_armed & (inject_block | inject_use);
-    end
-  end
-
-  assign map_inject_set   = inject_use & inject_target & (inject_single | inject_double);
+  assign map_inject_set   = inject_use & head_inject_target & (inject_single | inject_double);
   assign map_inject_check = inject_double ? 6'h03 : 6'h01;
 
   // Merge command
@@ -546,7 +534,7 @@ module cbr_update_issue (
         fresh_line <= new_line;
         source     <= {source_check, source_entry};
         full       <= head_full;
-        flip       <= (inject_use & ~inject_target) ? line_flip : 16'd0;
+        flip       <= (head_inject & ~head_inject_target) ? line_flip : 16'd0;
       end
 
       assign mq_line[copy*9 +: 9]    = line;
