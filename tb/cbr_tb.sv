@@ -3721,16 +3721,6 @@ module cbr_tb;
     $display("FIGURE merges_per_cycle %0.4f", merge_rate);
     check_rates(shuffled_order ? "lanes shuffled" : "lanes in rotation", fetch_rate, merge_rate);
     check_status("end of workload");
-
-    // The same rates with one slot updated throughout
-    start_case("workload with one slot updated throughout");
-    fill_slot(0);
-    one_slot = 1;
-    run_workload(1000 * run_scale, 64, 0, fetch_rate, merge_rate);
-    one_slot = 0;
-    $display("bench: one slot: %0.4f lines and %0.4f merges a cycle", fetch_rate, merge_rate);
-    check_rates("one slot updated throughout", fetch_rate, merge_rate);
-    check_status("end of the one-slot window");
   endtask
 
   task automatic test_churn();
@@ -3756,6 +3746,16 @@ module cbr_tb;
     $display("bench: lanes shuffled: %0.4f lines and %0.4f merges a cycle", fetch_rate, merge_rate);
     check_rates("lanes shuffled", fetch_rate, merge_rate);
     check_status("end of the shuffled window");
+
+    // The same rates with one slot updated throughout
+    start_case("workload with one slot updated throughout");
+    fill_slot(0);
+    one_slot = 1;
+    run_workload(1000 * run_scale, 64, 0, fetch_rate, merge_rate);
+    one_slot = 0;
+    $display("bench: one slot: %0.4f lines and %0.4f merges a cycle", fetch_rate, merge_rate);
+    check_rates("one slot updated throughout", fetch_rate, merge_rate);
+    check_status("end of the one-slot window");
   endtask
 
   // ==========================================================================
