@@ -179,6 +179,10 @@ module cbr_top (
   wire [511:0] head_data;
   wire [63:0]  head_be;
   wire         head_full;
+  wire         head_inject;
+  wire [1:0]   head_inject_mode;
+  wire         head_inject_target;
+  wire [7:0]   head_inject_words;
   wire         head_pop;
   wire [2:0]   queued;
   wire         queue_write;
@@ -213,10 +217,14 @@ module cbr_top (
   wire [127:0]  slot_dirty;
   wire [5119:0] slot_entries;
   wire [7:0]    slot_bind_clean;
-  wire [7:0]    slot_clean_q;
+  wire [7:0]    slot_old;
+  wire [7:0]    slot_copy_ready_q;
+  wire          stage_read_q;
   wire          stage_cleared;
   wire [2:0]    stage_slot;
   wire [5:0]    stage_line;
+  wire          stage_update;
+  wire          stage_fresh;
 
   // Versions, pools and counts
   wire        free_valid;
@@ -259,7 +267,7 @@ module cbr_top (
   wire [1:0]  inject_mode;
   wire        inject_target;
   wire [7:0]  inject_words;
-  wire        inject_taken;
+  wire        update_accepted;
   wire        map_inject_set;
   wire [5:0]  map_inject_check;
 
@@ -323,36 +331,45 @@ module cbr_top (
   // ==========================================================================
 
   cbr_ingress u_ingress (
-    .clk             (clk),
-    .rst_n           (west_rst_n[0]),
-    .entry_rst_n     (west_rst_n[16]),
-    .scan_en         (scan_en),
-    .upd_valid       (upd_valid),
-    .upd_slot        (upd_slot),
-    .upd_line        (upd_line),
-    .upd_data        (upd_data),
-    .upd_be          (upd_be),
-    .upd_ready       (upd_ready),
-    .drw_begin_valid (drw_begin_valid),
-    .drw_begin_id    (drw_begin_id),
-    .drw_begin_ready (drw_begin_ready),
-    .look_valid      (look_valid),
-    .look_update     (look_update),
-    .look_begin      (look_begin),
-    .look_slot       (look_slot),
-    .look_line       (look_line),
-    .look_id         (look_id),
-    .look_kept       (look_kept),
-    .look_take       (look_take),
-    .bound_released  (bound_released),
-    .version_renewed (version_renewed),
-    .head_data       (head_data),
-    .head_be         (head_be),
-    .head_full       (head_full),
-    .head_pop        (head_pop),
-    .queued          (queued),
-    .queue_write     (queue_write),
-    .decided         (decided)
+    .clk                (clk),
+    .rst_n              (west_rst_n[0]),
+    .entry_rst_n        (west_rst_n[16]),
+    .scan_en            (scan_en),
+    .upd_valid          (upd_valid),
+    .upd_slot           (upd_slot),
+    .upd_line           (upd_line),
+    .upd_data           (upd_data),
+    .upd_be             (upd_be),
+    .upd_ready          (upd_ready),
+    .drw_begin_valid    (drw_begin_valid),
+    .drw_begin_id       (drw_begin_id),
+    .drw_begin_ready    (drw_begin_ready),
+    .look_valid         (look_valid),
+    .look_update        (look_update),
+    .look_begin         (look_begin),
+    .look_slot          (look_slot),
+    .look_line          (look_line),
+    .look_id            (look_id),
+    .look_kept          (look_kept),
+    .look_take          (look_take),
+    .bound_released     (bound_released),
+    .version_renewed    (version_renewed),
+    .inject_armed       (inject_armed),
+    .inject_mode        (inject_mode),
+    .inject_target      (inject_target),
+    .inject_words       (inject_words),
+    .update_accepted    (update_accepted),
+    .head_data          (head_data),
+    .head_be            (head_be),
+    .head_full          (head_full),
+    .head_inject        (head_inject),
+    .head_inject_mode   (head_inject_mode),
+    .head_inject_target (head_inject_target),
+    .head_inject_words  (head_inject_words),
+    .head_pop           (head_pop),
+    .queued             (queued),
+    .queue_write        (queue_write),
+    .decided            (decided)
   );
 
   cbr_slot_table u_slot_table (
@@ -405,6 +422,10 @@ module cbr_top (
     .head_data          (head_data),
     .head_be            (head_be),
     .head_full          (head_full),
+    .head_inject        (head_inject),
+    .head_inject_mode   (head_inject_mode),
+    .head_inject_target (head_inject_target),
+    .head_inject_words  (head_inject_words),
     .head_pop           (head_pop),
     .look_slots         (look_slots),
     .look_words         (look_words),
@@ -418,7 +439,8 @@ module cbr_top (
     .bound_released     (bound_released),
     .version_renewed    (version_renewed),
     .slot_versions      (slot_versions),
-    .slot_clean_q       (slot_clean_q),
+    .slot_copy_ready_q  (slot_copy_ready_q),
+    .stage_read_q       (stage_read_q),
     .slot_pending_any_q (slot_pending_any_q),
     .write_valid        (write_valid),
     .write_slot         (write_slot),
@@ -430,6 +452,8 @@ module cbr_top (
     .begin_now          (begin_now),
     .stage_slot_out     (stage_slot),
     .stage_line_out     (stage_line),
+    .stage_update_out   (stage_update),
+    .stage_fresh_out    (stage_fresh),
     .stage_cleared      (stage_cleared),
     .free_valid         (free_valid),
     .free_version       (free_version),
@@ -449,11 +473,6 @@ module cbr_top (
     .bind_push          (bind_push),
     .bind_id            (bind_id),
     .bind_versions      (bind_versions),
-    .inject_armed       (inject_armed),
-    .inject_mode        (inject_mode),
-    .inject_target      (inject_target),
-    .inject_words       (inject_words),
-    .inject_taken       (inject_taken),
     .map_inject_set     (map_inject_set),
     .map_inject_check   (map_inject_check),
     .mq_valid           (mq_valid),
@@ -583,36 +602,41 @@ module cbr_top (
   );
 
   cbr_map_ctrl u_map_ctrl (
-    .clk             (clk),
-    .rst_n           (east_rst_n[3]),
-    .scan_en         (scan_en),
-    .slot_dirty      (slot_dirty),
-    .slot_pending    (slot_pending),
-    .slot_entries    (slot_entries),
-    .slot_versions   (slot_versions),
-    .dirty_clear     (dirty_clear),
-    .pending_clear   (pending_clear),
-    .slot_bind_clean (slot_bind_clean),
-    .slot_clean_q    (slot_clean_q),
-    .clear_valid     (clear_valid),
-    .clear_slot      (clear_slot),
-    .clear_line      (clear_line),
-    .stage_slot      (stage_slot),
-    .stage_line      (stage_line),
-    .stage_cleared   (stage_cleared),
-    .inject_set      (map_inject_set),
-    .update_valid    (write_valid),
-    .inject_check    (map_inject_check),
-    .increment_valid (increment_valid),
-    .increment_line  (increment_line),
-    .increment_take  (increment_take),
-    .fetch_hit       (fetch_hit),
-    .fetch_address   (fetch_address),
-    .retire_request  (retire_request),
-    .retire_address  (retire_address),
-    .retire_grant    (retire_grant),
-    .bank_reserved   (bank_reserved),
-    .bank_rdata      (bank_rdata)
+    .clk               (clk),
+    .rst_n             (east_rst_n[3]),
+    .scan_en           (scan_en),
+    .slot_dirty        (slot_dirty),
+    .slot_pending      (slot_pending),
+    .slot_entries      (slot_entries),
+    .slot_versions     (slot_versions),
+    .dirty_clear       (dirty_clear),
+    .pending_clear     (pending_clear),
+    .version_renewed   (version_renewed),
+    .slot_bind_clean   (slot_bind_clean),
+    .slot_old          (slot_old),
+    .slot_copy_ready_q (slot_copy_ready_q),
+    .stage_read_q      (stage_read_q),
+    .clear_valid       (clear_valid),
+    .clear_slot        (clear_slot),
+    .clear_line        (clear_line),
+    .stage_slot        (stage_slot),
+    .stage_line        (stage_line),
+    .stage_update      (stage_update),
+    .stage_fresh       (stage_fresh),
+    .stage_cleared     (stage_cleared),
+    .inject_set        (map_inject_set),
+    .update_valid      (write_valid),
+    .inject_check      (map_inject_check),
+    .increment_valid   (increment_valid),
+    .increment_line    (increment_line),
+    .increment_take    (increment_take),
+    .fetch_hit         (fetch_hit),
+    .fetch_address     (fetch_address),
+    .retire_request    (retire_request),
+    .retire_address    (retire_address),
+    .retire_grant      (retire_grant),
+    .bank_reserved     (bank_reserved),
+    .bank_rdata        (bank_rdata)
   );
 
   cbr_crossbar u_crossbar (
@@ -653,6 +677,7 @@ module cbr_top (
     .bind_room           (bind_room),
     .slot_versions       (slot_versions),
     .slot_clean          (slot_bind_clean),
+    .slot_old            (slot_old),
     .alloc_valid         (version_take),
     .alloc_version       (free_version),
     .version_nonzero     (version_nonzero),
@@ -887,7 +912,7 @@ module cbr_top (
     .inject_mode          (inject_mode),
     .inject_target        (inject_target),
     .inject_words         (inject_words),
-    .inject_taken         (inject_taken)
+    .inject_taken         (update_accepted)
   );
 
 endmodule

@@ -20,6 +20,10 @@ module cbr_update_issue (
   input  [511:0]     head_data,
   input  [63:0]      head_be,
   input              head_full,
+  input              head_inject,
+  input  [1:0]       head_inject_mode,
+  input              head_inject_target,
+  input  [7:0]       head_inject_words,
   output             head_pop,
 
   // Slot table reads, one for each map bank
@@ -39,7 +43,8 @@ module cbr_update_issue (
   input  [7:0]       bound_released,
   input  [7:0]       version_renewed,
   input  [55:0]      slot_versions,
-  input  [7:0]       slot_clean_q,
+  input  [7:0]       slot_copy_ready_q,
+  input              stage_read_q,
   input  [7:0]       slot_pending_any_q,
   output             write_valid,
   output [2:0]       write_slot,
@@ -53,6 +58,8 @@ module cbr_update_issue (
   // Stage line, and its increment sent on this edge
   output [2:0]       stage_slot_out,
   output [5:0]       stage_line_out,
+  output             stage_update_out,
+  output             stage_fresh_out,
   input              stage_cleared,
 
   // Versions
@@ -81,12 +88,7 @@ module cbr_update_issue (
   output [5:0]       bind_id,
   output [55:0]      bind_versions,
 
-  // Injection
-  input              inject_armed,
-  input  [1:0]       inject_mode,
-  input              inject_target,
-  input  [7:0]       inject_words,
-  output reg         inject_taken,
+  // Map injection
   output             map_inject_set,
   output [5:0]       map_inject_check,
 
@@ -171,8 +173,6 @@ module cbr_update_issue (
   reg        begun;
   reg [9:0]  last_entry;
 
-  reg        inject_block;
-
   // Lookup corrected for the last operation
   // The lookup was taken before the last operation wrote the slot table. A
   // slot that the last operation gave a new version is unbound, whatever
@@ -200,7 +200,10 @@ module cbr_update_issue (
   wire       pool_ok    = ~new_line | (|(stage_pools & pool_avail));
   wire       credit_ok  = |(stage_pools & credit_avail);
   wire       queue_ok   = ~new_line | (|(stage_parts & queue_room));
-  wire       version_ok = ~new_version | ((|(stage_slots & slot_clean_q & ~slot_pending_any_q)) & ~same_slot & free_valid);
+  // A new version right after an update of its slot needs that update's word
+  // read on this edge, and right after the slot's own copy the copied row
+  wire       version_ok = ~new_version | ((|(stage_slots & slot_copy_ready_q & ~slot_pending_any_q)) & ~copied &
+                                          (~same_slot | stage_read_q) & free_valid);
   wire       update_ok  = ~stage_update | (pool_ok & credit_ok & queue_ok & version_ok);
   wire       begin_ok   = ~stage_begin | bind_room;
   wire       go         = stage_valid & update_ok & begin_ok;
@@ -414,8 +417,10 @@ module cbr_update_issue (
   assign version_take       = go & new_version;
   assign version_wait       = stage_valid & new_version;
 
-  assign stage_slot_out  = stage_slot;
-  assign stage_line_out  = stage_line;
+  assign stage_slot_out   = stage_slot;
+  assign stage_line_out   = stage_line;
+  assign stage_update_out = stage_valid & stage_update;
+  assign stage_fresh_out  = fresh & stage_update;
 
   // Pools, credits and count commands
   genvar index;
@@ -452,30 +457,21 @@ module cbr_update_issue (
   assign bind_id   = stage_id;
 
   // Injection
-  wire        inject_use    = go & stage_update & inject_armed & ~inject_block;
-  wire        inject_single = inject_mode == 2'd1;
-  wire        inject_double = inject_mode == 2'd2;
+  // The ingress gives the armed injection to the first update accepted after
+  // it, with the setting of that edge, and the update carries it here.
+  wire        inject_use    = go & stage_update & head_inject;
+  wire        inject_single = head_inject_mode == 2'd1;
+  wire        inject_double = head_inject_mode == 2'd2;
   wire [15:0] line_flip;
 
   generate
     for (index = 0; index < 8; index = index + 1) begin : g_flip
-      assign line_flip[2*index]   = inject_words[index] & (inject_single | inject_double);
-      assign line_flip[2*index+1] = inject_words[index] & inject_double;
+      assign line_flip[2*index]   = head_inject_words[index] & (inject_single | inject_double);
+      assign line_flip[2*index+1] = head_inject_words[index] & inject_double;
     end
   endgenerate
 
-  // The armed flag stays high until the ring stop sees the taken pulse
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      inject_taken <= 1'b0;
-      inject_block <= 1'b0;
-    end else begin
-      inject_taken <= inject_use;
-      inject_block <= inject_armed & (inject_block | inject_use);
-    end
-  end
-
-  assign map_inject_set   = inject_use & inject_target & (inject_single | inject_double);
+  assign map_inject_set   = inject_use & head_inject_target & (inject_single | inject_double);
   assign map_inject_check = inject_double ? 6'h03 : 6'h01;
 
   // Merge command
@@ -538,7 +534,7 @@ module cbr_update_issue (
         fresh_line <= new_line;
         source     <= {source_check, source_entry};
         full       <= head_full;
-        flip       <= (inject_use & ~inject_target) ? line_flip : 16'd0;
+        flip       <= (head_inject & ~head_inject_target) ? line_flip : 16'd0;
       end
 
       assign mq_line[copy*9 +: 9]    = line;
@@ -571,11 +567,12 @@ module cbr_update_issue (
       checked <= 1'b1;
   end
 
-  // A new version copies a row whose 16 map words are written and whose
-  // increments are all sent
-  new_version_on_clean_row: assert property (@(posedge clk) disable iff (!rst_n || !checked)
-    version_take |-> slot_clean_q[stage_slot] & ~slot_pending_any_q[stage_slot] & free_valid)
-    else $error("slot %0d took a new version over unwritten words or unsent increments", stage_slot);
+  // A new version copies a row whose 16 map words are read for their writes
+  // and whose increments are all sent
+  new_version_on_read_row: assert property (@(posedge clk) disable iff (!rst_n || !checked)
+    version_take |-> slot_copy_ready_q[stage_slot] & ~slot_pending_any_q[stage_slot] & ~copied &
+                     (~same_slot | stage_read_q) & free_valid)
+    else $error("slot %0d took a new version over unread words or unsent increments", stage_slot);
 
   // A replaced line whose increment is unsent gets no decrement
   no_decrement_for_unsent_increment: assert property (@(posedge clk) disable iff (!rst_n || !checked)
