@@ -84,9 +84,8 @@ the rules below.
 1. A fetch names only a version that a draw in flight has bound, as reported on
    ``drw_bind_version``, and is offered no earlier than the cycle after that
    draw's ``drw_bind_valid``.
-2. A draw's done is given only after every return of its fetches. Once the ECO
-   is applied a done may follow the transfer of the draw's last fetch request,
-   and every fetch of the draw must transfer at an earlier edge than its done.
+2. A draw's done may follow the transfer of the draw's last fetch request, and
+   every fetch of the draw must transfer at an earlier edge than its done.
 3. A done names a draw in flight. It is never refused, and a done of any other
    draw number is dropped and counted.
 4. A return is valid for one cycle and has no ready, so it is taken in its
@@ -282,8 +281,6 @@ file is named to make as old: ``make handoff $(make -s handoff-hold)``. Every
 view also depends on a list of the sizes and times of its level's final files
 (``work/LEVEL.inputs``), so a view of an earlier layout is made again even
 while the layouts are held.
-``make handoff HANDOFF_ECO=1`` builds the ECO's set into build/handoff/eco/
-from the ECO's databases, with its flat timing (``make flat-timing-eco``).
 ``make handoff-case`` plants faults in copies of the set, and every check must
 fail them.
 
@@ -318,6 +315,8 @@ File                            View                       Made by              
                                 shift                      committed constraints
 ``constraints/LEVEL.MODE.sdc``  constraints as committed   copies                             6.2 kB
                                                                                               at most
+``constraints/cbr_flat.sdc``    partition SRAM derates     copy                               0.9 kB
+                                for flat timing
 ``budgets/cbr_part.MODE.txt``   partition port budgets,    read from the effective            98 kB
                                 one row a port             constraints                        each
 ``timing/flat/``                flat timing reports        ``make flat-timing``               0.5 MB
@@ -330,7 +329,11 @@ The committed constraints source the sign-off helper, which places the port
 delays at the mean clock arrival. The effective constraints name instead the
 register clock pin that the helper chose at SS, so they can be read without it.
 The top's netlist and constraints name the partition as the cell ``cbr_part``,
-so a top session needs the partition's timing view or its netlist.
+so a top session needs the partition's timing view or its netlist. A session
+that times the partitions by their netlists reads ``cbr_flat.sdc`` after the
+top's constraints of the mode, so that the partitions' SRAMs get the derates of
+section 8 as in the partition's own sign-off. The partition's timing views
+carry those derates already.
 
 The kit has one set of extraction rules for every corner. Each corner's
 session extracts the same parasitics, so the three files of a level are the

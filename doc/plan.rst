@@ -303,9 +303,9 @@ models check the rules.
 6. Fetch reads and count decrements to one partition leave the east column
    through one in-order queue, so a partition sees every fetch that read the
    map before a decrement no later than the decrement itself.
-7. A draw's done may be given only after all of its fetch returns. The ECO
-   relaxes this to allow a done right after the draw's last request (section
-   17). A retire starts only after every fetch accepted before the done has
+7. A draw's done may be given only after all of its fetch returns. The
+   partition's fetch fence relaxes this to allow a done right after the draw's
+   last request (section 17). A retire starts only after every fetch accepted before the done has
    read the map. The slot's bound flag stays set until every fetch accepted
    before the done has returned, so that no later update merges in place into
    a line that such a fetch still reads.
@@ -314,9 +314,9 @@ models check the rules.
    held until its done, and a done of a draw not in flight is dropped and
    counted.
 
-A line whose count reaches zero is freed at once. After the ECO it stays out of
-the bitmap until the fetches that reached the partition no later than its last
-decrement have returned.
+A line whose count reaches zero stays out of the bitmap until the fetches that
+reached the partition no later than its last decrement have returned (section
+17).
 
 7. Rates
 ========
@@ -444,10 +444,7 @@ pairs, one macro MY and one R0 with their pins toward a shared channel. The
 check SRAM stands at the lane's inner end with its pins toward the middle. The
 merge and fetch pipeline sits between the SRAMs and the pins. The count
 register file and the free bitmap sit in the middle near the command pins, with
-a spare-cell group and about 5% free area there for later changes. The ECO's
-fetch fence (section 17) took 335 cells (55.3 um2) of that area, in the rows
-beside the register file's pins, where 1,899 fill and decap cells (166.1 um2)
-gave way (run E1, recorded in runs/).
+a spare-cell group and about 5% free area there for later changes.
 
 All signal pins lie on the north edge, on M5. The merge pins are toward the
 west end, the clock, reset, scan, count, free-line and status pins in the
@@ -766,32 +763,34 @@ The top's global-route congestion map and the placed timing run check them.
 =======
 
 The ECO keeps a zero-count line out of the free bitmap until the fetches that
-reached the partition no later than its last decrement have returned. It is
-placed in the partition master beside the count register file, in the reserved
-free area, and adds no port. Rules 6 and 7 give the partition all the ordering
-it needs at its pins, and the ECO relaxes rule 7 so that a draw's done may
-follow its last request. The outline, pins and budgets stay fixed, both levels
-close again to the same targets, and at least 97% of the partition's placed
-instances keep their master and location. The measured figures are recorded in
-runs/.
+reached the partition no later than its last decrement have returned. It adds
+no port. Rules 6 and 7 give the partition all the ordering it needs at its
+pins, and the fence relaxes rule 7 so that a draw's done may follow its last
+request.
 
-As built (run E1), the fence lies in the partition's count pipeline
-(``cbr_count``). A line whose count reaches zero is registered with a mark of
+The fence lies in the partition's count pipeline (``cbr_count``). A line whose count reaches zero is registered with a mark of
 the fetches taken at the pin register so far, and one of four fence entries
 holds it until a copy of the return pin register's valid has counted that many
 returns. The registers that feed the bitmap keep their names, so the bitmap's
 logic is unchanged, and a freed line enters it at least two edges later than
-before. The change takes 335 cells in the free area, 98.55% of the placed
-instances keep their master and location, and the partition ECO signs off. The
-top's retire already waits for every fetch accepted before a done to read the
-map, so on the present top the race cannot be reached at the ports; the fence
-makes the order hold inside the partition itself.
+before. The top's retire already waits for every fetch accepted before a done
+to read the map, so on the present top the race cannot be reached at the
+ports, and the fence makes the order hold inside the partition itself.
+
+The ECO was first made as a script stage on the routed partition of release
+1.1 (run E1), with the outline, pins and budgets fixed: 335 new cells in the
+free area beside the count register file, 98.55% of the placed instances kept
+their master and location, the partition ECO signed off, and the top ECO's
+whole run was open only on two rows that the sign-off command could not judge
+(runs/eco.rst). The partition's RTL now carries the fence, and the partition is
+laid out with it from synthesis. The ECO's script stage, patches and sign-off
+configurations stay in eco/, eco.mk and signoff/, outside the build, and run
+from a checkout of commit 08b4f27.
 
 18. Verification and sign-off
 =============================
 
-Sign-off runs each level's configuration, the partition first and then the top,
-and the ECO has its own configurations (``cbr_part_eco`` and ``cbr_top_eco``).
+Sign-off runs each level's configuration, the partition first and then the top.
 The top's self-checking testbench tests the partitions where they stand. Its
 run ``test=workload`` offers a fetch on both ports and a partial-line update
 every cycle, evenly interleaved over partitions, lanes and banks, with draws
@@ -801,4 +800,4 @@ window of at least 2,000 cycles, against targets of 2 and 1.
 
 The project's own scripts measure utilization, the SLVT share (at most 35% of
 cells), clock-tree slew, skew and insertion delay, scan shift through every
-chain, flat timing across both levels, and the ECO's kept instances.
+chain, and flat timing across both levels.
