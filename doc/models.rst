@@ -33,6 +33,10 @@ ownership    an update never changes a version that a begin has  pipeline
 data         a fetch returns the line as it was at its draw's    both
              bind
 data         a written map word equals the slot registers        pipeline
+data         a fetch reads no map word that the write register   pipeline
+             holds with other entries, a retire reads no row
+             with a word still there, and no word is written
+             into a retired version's row
 order        returns on a port come in request order             both
 deadlock     with inputs stopped the block drains, and no other  messages
              state is left without a step
@@ -116,8 +120,18 @@ edge.
   with ready low while a register is full.
 * The slot table with the current version's entries in registers, the written
   mask, the pending-increment mask and a dirty flag for each map word.
-* The version allocator and one map bank, which serves fetch reads first, then
-  whole-word writes of dirty words, then retire reads.
+* The version allocator and one map bank. While the bank is idle it picks the
+  first dirty word, or the word of an update in its first cycle at the slot
+  table when no other word is dirty, and reads it on the next edge into its
+  write register with the current version's address. The word is clean from
+  that edge. The bank's port serves fetch reads first, then the write
+  register, then retire reads.
+* The copy wait of rule 1 (the plan, section 6). An update that needs a new
+  version waits until every dirty word is read on its edge, which is the
+  condition that the map controller registers a cycle ahead. A bind of the
+  current version waits until no word is dirty, picked or in the write
+  register, and a bind of a superseded version until the write register holds
+  no word of a superseded version.
 * The count queue and the retire decrements, sent on the count channel in
   three phases of four and on the decrement channel in the fourth.
 * The partition's count stage, free bitmap and grants to a three-line pool.
@@ -163,7 +177,9 @@ Constant            Value  Reason
 ``REQUESTS``        3      fetch requests in one run
 ==================  =====  ====================================================
 
-Storage lines and draws are scalarsets.
+Lines, versions, storage lines and draws are scalarsets. The word of each line
+is set at reset, so that states that differ only by swapping lines 0 and 8 are
+searched once.
 
 3.3 What it leaves out
 ----------------------
@@ -180,6 +196,13 @@ out the following.
 * The channel latencies between the columns and the partition. A merge
   reaches the buffer one cycle after the slot table, and a fetch reaches the
   sub-bank three cycles after its map read.
+* The bounded wait of the bank's port. A word write or a retire read that has
+  waited three cycles reserves the bank, and an urgent retire read may pass a
+  waiting write. The model reads a retire's row whole in one idle cycle, after
+  the write register.
+* The order of a slot's 16 words and of its increments. The model picks the
+  lowest dirty word and sends the pending increments in the order of its
+  scalarset.
 * Error codes, poison and resets.
 * The free-line pool's credit handshake. A freed line reaches the pool one
   cycle after the bitmap.
@@ -221,7 +244,11 @@ Switch              Rule                                                   Model
                     unsent cancels it and sends no decrement, also when
                     the update itself creates the version.
 ``COPY_WAIT``       S3. An update that needs a new version waits until     pipeline
-                    all map words of the present version are written.
+                    every dirty map word of the present version is read
+                    into the write register on its edge.
+``OLD_WRITE_WAIT``  S3. A bind of a version that its slot has left waits   pipeline
+                    until the write register holds no word of a
+                    superseded version.
 ``INCREMENT_WAIT``  M2. An update that needs a new version waits until     both
                     the present version's increments are sent.
 ``FREE_HOLD``       the ECO. A zero-count line stays out of the bitmap     pipeline
@@ -253,52 +280,52 @@ written to the run's log in ``build/model``.
 The results below are from ``make model`` with rumur v2025.02.02, its C
 compiled with ``-O2 -mcx16``, on two checker threads. Each run must finish
 within 300 s, and ``make model`` fails on an error or on a run that does not
-finish. The configuration before the ECO was run once in the same way with
-``MODEL_SET="DONE_EARLY=0 FREE_HOLD=0"``. The pipeline model with the offered
-read was checked at 20:07 UTC (``make -f model/model.mk MODELS=cbr_pipeline``
-into a build folder of its own), and again at 20:27 UTC with
-``MODEL_SET="OFFERED_READ=0"``, which gives the state count of the model
-before the offered read. The message model did not change and was not run
-again. The row before the ECO is from the pipeline model before the offered
-read and was not run again.
+finish. The configurations with every merge read reserved ahead
+(``MODEL_SET="OFFERED_READ=0"``) and before the ECO
+(``MODEL_SET="DONE_EARLY=0 FREE_HOLD=0"``) were run once on one thread, with a
+limit of 600 s.
 
 ================  ========================  ==========  =======  ==========
 Model             Configuration             States      Time     Result
 ================  ========================  ==========  =======  ==========
-``cbr_messages``  all rules                 4,698,856   168 s    no error
-``cbr_pipeline``  all rules, after the ECO  2,346,188   169 s    no error
-``cbr_pipeline``  reads reserved ahead      2,308,819   170 s    no error
-``cbr_pipeline``  before the ECO            1,548,713   116 s    no error
+``cbr_messages``  all rules                 4,698,856   179 s    no error
+``cbr_pipeline``  all rules, after the ECO  1,659,789   185 s    no error
+``cbr_pipeline``  reads reserved ahead      1,600,837   245 s    no error
+``cbr_pipeline``  before the ECO            1,111,875   160 s    no error
 ================  ========================  ==========  =======  ==========
 
 The pipeline's time includes the liveness pass, which runs on one thread after
-the search (about 107 s after an 80 s search before the offered read). The
-machine was shared with other jobs during these runs. The earlier pipeline model, with four updates a run, was stopped
-after 15 minutes at about 21 million states with its queue still growing.
+the search (about 113 s after a 72 s search). The machine was shared with
+other jobs during these runs. Without the line and version scalarsets the
+pipeline model takes 4.0 million states, and its run did not finish within
+300 s. The earlier pipeline model, with four updates a run, was stopped after
+15 minutes at about 21 million states with its queue still growing.
 
 5.2 Runs with one rule removed
 ------------------------------
 
-Each switch was set to 0 alone, on one thread. The outcomes are listed below.
+Each switch was set to 0 alone, on one thread. The message model did not
+change, and its rows are from its earlier runs. The outcomes are listed below.
 
 ==================  ==============  ==========================================  ==========
 Switch at 0         Model           Outcome                                     States
 ==================  ==============  ==========================================  ==========
 ``DONE_FENCE``      messages        fetch reads the map row of a retired        1,256
                                     version
-``DONE_FENCE``      pipeline        fetch reads the map row of a retired        41,618
+``DONE_FENCE``      pipeline        fetch reads the map row of a retired        52,560
                                     version
 ``DONE_HOLD``       messages        fetch reads a new line before its merge     1,716
-``DONE_HOLD``       pipeline        fetch meets a buffer entry before its       1,401,906
-                                    merge
+``DONE_HOLD``       pipeline        fetch returns data other than at its bind   236,918
 ``CANCEL``          messages        count differs from references               142
-``CANCEL``          pipeline        count differs from references               612
-``COPY_WAIT``       pipeline        count differs from references               122,339
+``CANCEL``          pipeline        count differs from references               581
+``COPY_WAIT``       pipeline        count differs from references               152
+``OLD_WRITE_WAIT``  pipeline        no error (no fetch reads a word bound       1,716,034
+                                    before its write)
 ``INCREMENT_WAIT``  messages        count differs from references               1,811
-``INCREMENT_WAIT``  pipeline        no error (case not reached)                 2,308,819
-``FREE_HOLD``       pipeline        free line referenced by a fetch             190,763
-``WHOLE_WORD``      pipeline        map word differs from the slot registers    5,337
-``BIND_WAIT``       pipeline        no error (the wait never acts)              2,308,819
+``INCREMENT_WAIT``  pipeline        no error (case not reached)                 1,659,789
+``FREE_HOLD``       pipeline        free line referenced by a fetch             215,454
+``WHOLE_WORD``      pipeline        map word differs from the slot registers    8,058
+``BIND_WAIT``       pipeline        no error (the wait never acts)              1,659,789
 ==================  ==============  ==========================================  ==========
 
 6. Findings and decisions
@@ -307,8 +334,9 @@ Switch at 0         Model           Outcome                                     
 6.1 Counterexamples of the review's rules
 -----------------------------------------
 
-Each of the rules S1 to S3 gives a counterexample when it is removed. S4 lies
-in the error codes, which the models leave out.
+Each of the rules S1 to S3 gives a counterexample when it is removed, S3 by
+its copy wait (``COPY_WAIT``). S4 lies in the error codes, which the models
+leave out.
 
 * S1. Draw D binds version V0 of slot 0, and an update to line 0 gives the slot
   a new version V1. D's fetch of line 0 enters the skid, where the lane slots
@@ -322,11 +350,18 @@ in the error codes, which the models leave out.
   zero while V0 holds it, and the new line would never be freed. The cancel
   applies also to the update that creates the version, which replaces its own
   line, and the interface specification, section 4, should say so.
-* S3. Draw D binds V0 and its fetch of line 0 is still in flight when its done
-  arrives, so the slot stays bound (M1). An update to line 32 and a begin of D
-  on one edge give the slot V1, and the begin counts V1 as bound at once. An
-  update to line 0 on the next cycle takes V2 without the wait, so V1's two
-  words, still dirty, are never written and V1's row loses line 32.
+* S3. After the reset the bank reads word ``2v`` of V0 on the edge of an
+  update to line 8 and a begin of draw D, so the word is read without the
+  update and is dirty again. An update to line 8 on the next cycle takes V1
+  without the wait, while the write register still holds the word. The word
+  is written without line 8 and D's bind of V0 follows, so V0's row never
+  points at line 8's new storage line, whose count holds that reference.
+* S3, bind wait (``OLD_WRITE_WAIT``). Without it a bind of a superseded
+  version comes while its word is still in the write register, but no run
+  within the budget has a fetch read that word first. The model holds a
+  write back only for a fetch's map read, and a fetch of the new bind reads
+  the map two cycles after the bind at the earliest, so only fetches accepted
+  before the bind could hold the write back that long.
 
 6.2 New findings
 ----------------
@@ -351,9 +386,8 @@ specification and are kept in the checked models.
   new version's mask replaces the old one, so V2's increment for line 0 is
   never sent, and the line is freed while V2 still holds it. The decision is
   that an update needing a new version also waits until every increment of
-  the present version is sent. The plan's rule 1 and the interface
-  specification, section 4, state only the wait for map words, and must add
-  this one. The slot table's RTL already waits for both.
+  the present version is sent, as the plan's rule 1 and the interface
+  specification, section 4, state.
 * M3 (medium). With only the retire fence S1, the retire may read the row in
   the cycle after the fetch has read the map. Its decrement reaches the count
   stage two cycles later, one cycle before the fetch reads its line, so the
@@ -401,7 +435,8 @@ two different line contents.
        of draw 1 every cycle so that the map banks stay busy.
      - An update of line 32 to A and a begin of draw 2 on one edge, then an
        update of line 0 to B on the next cycle.
-     - The second update waits until all 16 words of draw 2's version are
+     - The second update waits until line 32's word of draw 2's version is
+       read for its write, and draw 2 is bound only after that word is
        written. Draw 2 reads A at line 32 and zeros at line 0.
    * - M1
      - An update writes A to slot 0 line 0, then an update of line 0 to B and

@@ -7,7 +7,9 @@
 -- ----------------------------------------------------------------------------
 
 -- Lines 0, 8 and 32 of slot 0 lie in bank 0 and in lane 0 of partition 0.
--- Lines 0 and 8 share word 2v, and line 32 lies in word 2v+1.
+-- Lines 0 and 8 share word 2v, and line 32 lies in word 2v+1. Lines are a
+-- scalarset whose words are set at reset, so that states that differ only by
+-- swapping lines 0 and 8 are searched once.
 const
   LINES:          3;
   WORDS:          2;
@@ -45,15 +47,16 @@ const
   COPY_WAIT:      1;
   INCREMENT_WAIT: 1;
   BIND_WAIT:      1;
+  OLD_WRITE_WAIT: 1;
 
 -- ----------------------------------------------------------------------------
 -- Types
 -- ----------------------------------------------------------------------------
 
 type
-  Line:     0..LINES-1;
+  Line:     scalarset(LINES);
   MapWord:  0..WORDS-1;
-  Version:  0..VERSIONS-1;
+  Version:  scalarset(VERSIONS);
   Storage:  scalarset(STORAGE);
   Draw:     scalarset(DRAWS);
   Port:     0..PORTS-1;
@@ -129,6 +132,20 @@ type
     word:  Word;
   end;
 
+  -- word picked for its read on the next edge
+  WordPick: record
+    valid: boolean;
+    word:  MapWord;
+  end;
+
+  -- word read with its version's address, until the bank writes it
+  WriteRegister: record
+    valid:   boolean;
+    version: Version;
+    word:    MapWord;
+    data:    Word;
+  end;
+
   QueuedBegin: record
     draw:    Draw;
     version: Version;
@@ -170,12 +187,15 @@ var
   beginsLeft:   0..BEGINS;
   requestsLeft: 0..REQUESTS;
 
-  -- ingress registers, and a transfer offered while not ready
+  -- ingress registers, and a transfer offered while not ready. An update
+  -- is fresh in the cycle after its transfer.
   inUpdate:   UpdateInput;
+  inFresh:    boolean;
   inBegin:    BeginInput;
   refused:    boolean;
 
-  -- slot table
+  -- slot table, and the word of each line, set at reset
+  wordOf:     array [Line] of MapWord;
   current:    Version;
   previous:   Version;
   registers:  Word;
@@ -188,6 +208,8 @@ var
   binders:    array [Version] of Binders;
   map:        array [Version] of Word;
   truth:      array [Version] of array [Line] of Data;
+  pick:       WordPick;
+  writeRegister: WriteRegister;
 
   -- entry writes by read-modify-write, used only with WHOLE_WORD = 0
   mapq:       array [0..MAPOPS-1] of MapOp;
@@ -243,7 +265,7 @@ var
 
 function WordOf(l: Line): MapWord;
 begin
-  return (l < 2) ? 0 : 1;
+  return wordOf[l];
 end;
 
 function AnyDirty(): boolean;
@@ -286,12 +308,38 @@ begin
   return k;
 end;
 
-function RowWritten(v: Version): boolean;
+-- Line l of version v waits in the write register
+function Unwritten(v: Version; l: Line): boolean;
 begin
-  if v = current & AnyDirty() then
+  return writeRegister.valid & writeRegister.version = v &
+         writeRegister.word = WordOf(l);
+end;
+
+-- Every dirty word is read into the write register on this edge, with the
+-- present version's address and registers. The map controller registers the
+-- same condition a cycle ahead, with the word of the slot's update of the
+-- last edge flagged apart.
+function AllRead(): boolean;
+begin
+  return forall w: MapWord do
+    dirty[w] -> (pick.valid & pick.word = w)
+  end;
+end;
+
+-- A bind of the slot's current version waits until no word of the slot is
+-- dirty, picked or in the write register. A bind of a version that the slot
+-- has left waits until no word of a superseded version is in the write
+-- register.
+function BindReady(v: Version): boolean;
+begin
+  if WHOLE_WORD = 0 & MapOps(v) > 0 then
     return false;
   end;
-  return WHOLE_WORD = 1 | MapOps(v) = 0;
+  if v = current then
+    return !AnyDirty() & !pick.valid & !writeRegister.valid;
+  end;
+  return OLD_WRITE_WAIT = 0 |
+         !(writeRegister.valid & writeRegister.version != current);
 end;
 
 function Youngest(n: Storage; below: 0..BUFFER): 0..BUFFER;
@@ -362,6 +410,8 @@ begin
       return false;
     end;
   end;
+  assert !(writeRegister.valid & writeRegister.version = v)
+         "retire reads a row with a word still to be written";
   return rdqSize + ValidEntries(v) <= DECREMENTS;
 end;
 
@@ -753,23 +803,18 @@ end;
 -- Slot table
 -- ----------------------------------------------------------------------------
 
-function FreeVersion(): 0..VERSIONS;
+function AnyFree(): boolean;
 begin
-  for v: Version do
-    if vstate[v] = V_FREE then
-      return v;
-    end;
-  end;
-  return VERSIONS;
+  return exists v: Version do vstate[v] = V_FREE end;
 end;
 
-procedure SlotTable(oldPool: 0..STORAGE; oldCredit: Credit; oldDirty: boolean);
+procedure SlotTable(oldPool: 0..STORAGE; oldCredit: Credit; allRead: boolean);
 var
   copy:  boolean;
   fresh: boolean;
   ready: boolean;
   need:  0..2;
-  free:  0..VERSIONS;
+  free:  Version;
   line:  Storage;
   old:   Entry;
   l:     Line;
@@ -777,12 +822,11 @@ begin
   l := inUpdate.line;
   copy := binders[current] > 0 | doneHold;
   ready := true;
-  free := FreeVersion();
   if copy then
-    if free = VERSIONS then
+    if !AnyFree() then
       ready := false;
     end;
-    if COPY_WAIT = 1 & (oldDirty | !RowWritten(current)) then
+    if COPY_WAIT = 1 & (!allRead | (WHOLE_WORD = 0 & MapOps(current) > 0)) then
       ready := false;
     end;
     if INCREMENT_WAIT = 1 & AnyPending() then
@@ -812,8 +856,13 @@ begin
     return;
   end;
 
-  -- new version on a bound slot
+  -- new version on a bound slot. Free versions differ only by name.
   if copy then
+    for v: Version do
+      if vstate[v] = V_FREE then
+        free := v;
+      end;
+    end;
     previous := current;
     doneHold := false;
     vstate[current] := V_SUPERSEDED;
@@ -889,21 +938,41 @@ var
   next:      Phase;
   oldPool:   0..STORAGE;
   oldCredit: Credit;
-  oldDirty:  boolean;
+  allRead:   boolean;
+  nextPick:  0..WORDS;
   lane:      boolean;
   held:      0..1;
   busy:      boolean;
   winner:    0..PORTS;
   request:   Request;
+  entry:     Entry;
   newBegin:  boolean;
   d:         Draw;
 begin
   next := (phase + 1) % 4;
   oldPool := poolSize;
   oldCredit := credits;
-  oldDirty := AnyDirty();
+  allRead := AllRead();
   lane := reserve[3];
   held := 0;
+
+  -- word pick of this cycle. A fresh update's word is picked while the bank
+  -- is idle and no other word is dirty, so that it is read on the next edge
+  -- with the update in it. The pick does not wait for the update to go.
+  nextPick := WORDS;
+  if !pick.valid & !writeRegister.valid then
+    if WHOLE_WORD = 1 & inUpdate.valid & inFresh &
+       (forall w: MapWord do dirty[w] -> w = WordOf(inUpdate.line) end) then
+      nextPick := WordOf(inUpdate.line);
+    else
+      for w := WORDS-1 to 0 by -1 do
+        if dirty[w] then
+          nextPick := w;
+        end;
+      end;
+    end;
+  end;
+  inFresh := false;
 
   -- storage read, three cycles after the map read
   if f3.valid then
@@ -968,11 +1037,17 @@ begin
            "fetch reads the map row of a retired version";
     assert !isundefined(map[request.version][request.line].valid)
            "fetch reads a map word that was never written";
+    entry := map[request.version][request.line];
+    if Unwritten(request.version, request.line) then
+      assert writeRegister.data[request.line].valid = entry.valid &
+             (entry.valid -> writeRegister.data[request.line].line = entry.line)
+             "fetch reads a map word before its write";
+    end;
     f1.valid := true;
     f1.port := winner;
     f1.seq := request.seq;
     f1.expect := request.expect;
-    f1.entry := map[request.version][request.line];
+    f1.entry := entry;
     portq[winner][0] := portq[winner][1];
     portqSize[winner] := portqSize[winner] - 1;
     undefine portq[winner][portqSize[winner]];
@@ -981,17 +1056,39 @@ begin
     busy := true;
   end;
 
-  -- idle bank cycle for word writes, entry writes and retire reads
-  for w: MapWord do
-    if !busy & dirty[w] then
-      for k: Line do
-        if WordOf(k) = w then
-          map[current][k] := registers[k];
-        end;
+  -- idle bank cycle for the write register, entry writes and retire reads
+  if !busy & writeRegister.valid then
+    assert vstate[writeRegister.version] != V_FREE
+           "word write into the row of a retired version";
+    for k: Line do
+      if WordOf(k) = writeRegister.word then
+        map[writeRegister.version][k] := writeRegister.data[k];
       end;
-      dirty[w] := false;
-      busy := true;
     end;
+    undefine writeRegister;
+    writeRegister.valid := false;
+    busy := true;
+  end;
+
+  -- word read of the last pick, which cleans the word. An update on this
+  -- edge makes it dirty again.
+  if pick.valid then
+    assert !writeRegister.valid "word read into a full write register";
+    writeRegister.valid := true;
+    writeRegister.version := current;
+    writeRegister.word := pick.word;
+    for k: Line do
+      if WordOf(k) = pick.word then
+        writeRegister.data[k] := registers[k];
+      end;
+    end;
+    dirty[pick.word] := false;
+  end;
+  undefine pick;
+  pick.valid := false;
+  if nextPick < WORDS then
+    pick.valid := true;
+    pick.word := nextPick;
   end;
   if WHOLE_WORD = 0 then
     EntryWrites(busy);
@@ -1001,7 +1098,7 @@ begin
   -- count issue, then the slot table sees what was sent this cycle
   CountIssue(next);
   if inUpdate.valid then
-    SlotTable(oldPool, oldCredit, oldDirty);
+    SlotTable(oldPool, oldCredit, allRead);
   end;
 
   -- begin, after an update of the same edge
@@ -1033,7 +1130,7 @@ begin
   -- bind
   if bqSize > 0 then
     if draws[bq[0].draw] = D_IDLE & bq[0].ahead = 0 &
-       RowWritten(bq[0].version) & !(newBegin & bqSize = 1) then
+       BindReady(bq[0].version) & !(newBegin & bqSize = 1) then
       d := bq[0].draw;
       draws[d] := D_FLIGHT;
       bound[d] := bq[0].version;
@@ -1085,6 +1182,7 @@ begin
   end;
   if input.update.valid then
     inUpdate := input.update;
+    inFresh := true;
     updatesLeft := updatesLeft - 1;
   end;
   if input.drawBegin.valid then
@@ -1224,6 +1322,7 @@ end;
 -- The initial version's map word counts as unwritten, so no bind is given
 -- until the map controller has written it.
 startstate "reset"
+var words: 0..LINES;
 begin
   undefine previous;
   undefine map;
@@ -1248,6 +1347,11 @@ begin
   undefine buffer;
   undefine inUpdate;
   undefine inBegin;
+  undefine pick;
+  undefine writeRegister;
+  pick.valid := false;
+  writeRegister.valid := false;
+  inFresh := false;
   phase := 0;
   refused := false;
   updatesLeft := UPDATES;
@@ -1255,22 +1359,30 @@ begin
   requestsLeft := REQUESTS;
   inUpdate.valid := false;
   inBegin.valid := false;
-  current := 0;
+  undefine current;
+  for v: Version do
+    vstate[v] := V_FREE;
+    if isundefined(current) then
+      current := v;
+    end;
+  end;
+  vstate[current] := V_CURRENT;
+  binders[current] := 0;
+  words := 0;
+  for l: Line do
+    wordOf[l] := (words < 2) ? 0 : 1;
+    words := words + 1;
+  end;
   for l: Line do
     registers[l].valid := false;
     undefine registers[l].line;
     written[l] := false;
     pending[l] := false;
-    truth[0][l] := 0;
+    truth[current][l] := 0;
   end;
   for w: MapWord do
     dirty[w] := true;
   end;
-  for v: Version do
-    vstate[v] := V_FREE;
-  end;
-  vstate[0] := V_CURRENT;
-  binders[0] := 0;
   mapqSize := 0;
   rmwRead.valid := false;
   rmwWrite.valid := false;
@@ -1329,6 +1441,9 @@ begin
   end;
   if v = current then
     return registers[l].valid & registers[l].line = n;
+  end;
+  if Unwritten(v, l) then
+    return writeRegister.data[l].valid & writeRegister.data[l].line = n;
   end;
   if isundefined(map[v][l].valid) then
     return false;
@@ -1403,12 +1518,17 @@ invariant "a free line is referenced by no version and no fetch"
        !(f3.valid & f3.entry.valid & f3.entry.line = n))
   end;
 
+-- A clean word of the current version is in the map or in the write register
 invariant "a written map word equals the slot registers"
   forall l: Line do
     (!dirty[WordOf(l)] & (WHOLE_WORD = 1 | MapOps(current) = 0)) ->
-      (!isundefined(map[current][l].valid) &
-      map[current][l].valid = registers[l].valid &
-       (registers[l].valid -> map[current][l].line = registers[l].line))
+      (Unwritten(current, l) ->
+        (writeRegister.data[l].valid = registers[l].valid &
+         (registers[l].valid -> writeRegister.data[l].line = registers[l].line))) &
+      (!Unwritten(current, l) ->
+        (!isundefined(map[current][l].valid) &
+         map[current][l].valid = registers[l].valid &
+         (registers[l].valid -> map[current][l].line = registers[l].line)))
   end;
 
 -- Deadlock check: from every state the block can drain, with no input or
@@ -1420,6 +1540,7 @@ begin
     rdqSize = 0 & mapqSize = 0 & !rmwRead.valid & !rmwWrite.valid &
     !riPin.valid & !rdPin.valid & !mqPin.valid & bufferSize = 0 &
     InFlight() = 0 & !AnyPending() & !AnyDirty() & !doneHold &
+    !pick.valid & !writeRegister.valid &
     !freeDelay[0].valid & !freeDelay[1].valid &
     (forall d: Draw do draws[d] = D_IDLE end) &
     (forall v: Version do vstate[v] != V_SUPERSEDED end) &
