@@ -8,7 +8,9 @@ faults that could be shown with a failing case were kept. Findings R1 to R10
 come from that review. A second
 review of the amended plan, the ECO's relaxation of rule 7 included, found S1
 to S4. The plan was fixed for every finding, and the rules named below are
-those of the plan, section 6.
+those of the plan, section 6. A third review, T1, tried to break the copy wait
+of rule 1, under which a new version waits for the present version's map
+words to be read rather than written.
 
 1. Findings
 ===========
@@ -165,9 +167,12 @@ argument, and the Murphi models run by ``make model``.
        registers, and the remaining words are written with the new version's
        pointers, so the draw sees a later update.
      - high
-     - An update that needs a new version waits until all 16 map words of the
-       present version are written, and the background writes have a bounded
-       wait (rule 1).
+     - An update that needs a new version waits until every dirty map word of
+       the present version is read into its bank's write register, with its
+       entries and address, by the new version's edge (rule 1). A bind of a
+       version that its slot has left waits until no write register holds a
+       word of a superseded version (rule 4). The background writes have a
+       bounded wait.
      - ``test=races`` (begin and update on one slot while fetches hold the
        banks), ``test=churn``, ``cbr_pipeline``
    * - S4
@@ -179,3 +184,22 @@ argument, and the Murphi models run by ``make model``.
      - The written check bits are the computed ones XOR ``0x03``. The syndrome
        is then ``0x03``, which always decodes as uncorrectable.
      - ``test=ecc``
+   * - T1
+     - Cases tried against the relaxed copy wait, cycle by cycle through the
+       RTL. A new version on the edge that reads the old version's last dirty
+       word, with the slot's own update of the cycle before in that word, in
+       another word of its bank, or in a word read on that cycle. A word of the
+       old version held in a write register by fetches of its bank, or passed
+       by an urgent retire read. A bind of the old version in the cycles after
+       the new version, and of the new one. An update that stalls in its first
+       cycle while its bank picks its word. A map injection armed by the update
+       before the new version, and by the one that takes it. A core reset
+       between the read and the write.
+     - none
+     - none found. The old version's dirty words are read with its address by
+       the new version's edge, and a bind of it waits until they are written.
+       A superseded version retires only after the binds of all its begins,
+       so no retire reads a row with a dirty word still to be written.
+     - the end of ``test=churn`` (one slot updated throughout, a new version
+       after the slot's own update of the cycle before), ``test=races``,
+       ``cbr_pipeline`` (``COPY_WAIT`` and ``OLD_WRITE_WAIT``)

@@ -262,9 +262,14 @@ retire and a version copy on one slot      the copy's increments are counted
                                            before the retire's decrements
 update replacing a line whose increment    the increment is cancelled and no
 for a new version is not yet sent          decrement is sent
-new version needed while the present       the update waits until all 16 map
-version's map words are still unwritten    words of the present version are
-                                           written
+new version needed while the present       the update waits until every map
+version's map words are still unwritten    word of the present version still
+                                           to be written has been read for
+                                           its write, with its entries and
+                                           address, and until the version's
+                                           increments are sent. A bind of the
+                                           present version waits until those
+                                           words are written.
 done and begin of one draw number          a begin of a number in flight is
                                            held until its done; later begins
                                            wait behind it in order

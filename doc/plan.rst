@@ -282,10 +282,18 @@ models check the rules.
 1. The first update to a slot whose current version is bound takes a new
    version. The registers keep the row, an increment is sent for each valid
    entry, and the map controller copies the row's 16 words to the new version
-   in the background on idle bank cycles, with a bounded wait. An update that
-   needs a new version waits until all 16 words of the present version are
-   written and all of its increments have been sent. An update to a line
-   already written in the current version merges in place.
+   in the background on idle bank cycles, with a bounded wait. A word is read
+   from the registers into its bank's write register, with the version's
+   address, on the edge after its bank picks it, and is clean from that edge.
+   An update that needs a new version waits until every word of the present
+   version still dirty is read on the new version's edge at the latest, and
+   until all of the present version's increments have been sent. It also
+   waits in the cycle after the slot's own copy. The map controller registers
+   the read condition a cycle ahead for each slot, and apart for the word of
+   the slot's update of the last cycle. An idle bank with no other dirty word
+   picks an update's word in the update's first cycle in the issue stage, so
+   that the word is read with the update in it. An update to a line already
+   written in the current version merges in place.
 2. The partition announces each merge's write slot on ``lb_busy`` at least five
    cycles ahead, and also the read slot of a merge that waited seven cycles.
    The top sends no fetch into an announced slot. Any other merge read goes
@@ -294,7 +302,9 @@ models check the rules.
    SRAM write, and serves fetches and later merges of that line.
 4. A draw's bind is given only after every map word of the versions it binds is
    written and every merge issued before its begin is held in a
-   write-combining buffer.
+   write-combining buffer. For a version that its slot has left, the tracker
+   holds the bind while a write register holds a word of a superseded version
+   of that slot.
 5. A superseded version is retired only after its successor's increments have
    been sent. Count commands to one partition are applied in arrival order. Each
    slot keeps a mask of the increments still to be sent, and an update that
