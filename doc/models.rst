@@ -203,6 +203,12 @@ out the following.
 * The order of a slot's 16 words and of its increments. The model picks the
   lowest dirty word and sends the pending increments in the order of its
   scalarset.
+* The rewrite of the map word of an update that merges in place. Its entries
+  do not change, so the model leaves the word clean. The RTL rewrites it, and
+  a new version of the slot on the next edge waits unless the bank picked
+  that word. With the rewrite modelled the model passes at 1,848,269 states,
+  but with ``DONE_HOLD`` at 0 it then finds no error within the budget
+  (1,839,785 states), since the rewrite delays the bind of the M1 case.
 * Error codes, poison and resets.
 * The free-line pool's credit handshake. A freed line reaches the pool one
   cycle after the bitmap.
