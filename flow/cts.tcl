@@ -30,8 +30,12 @@ puts "SRAM clock pins off the tree: [llength $sram_pins]"
 # what legalization and routing add; later stages hold the tree to clock_skew.
 set slew_aim [expr {$settings(clock_slew_aim) * $settings(clock_slew)}]
 set tree_skew [expr {[info exists settings(clock_tree_skew)] ? $settings(clock_tree_skew) : $settings(clock_skew)}]
+set tree_options {}
+if {[info exists settings(clock_buffer_distance)]} {
+  lappend tree_options -distance_between_buffers $settings(clock_buffer_distance)
+}
 clock_tree_synthesis -buf_list $settings(clock_buffers) -root_buf $settings(clock_root) \
-  -max_slew $slew_aim -max_sink_slew $settings(clock_slew) -max_skew $tree_skew -no_inverters
+  -max_slew $slew_aim -max_sink_slew $settings(clock_slew) -max_skew $tree_skew -no_inverters {*}$tree_options
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree

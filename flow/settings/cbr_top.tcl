@@ -188,6 +188,14 @@ set settings(clock_skew)       30
 # from -166.9 to -136.8 ps and hold at FF from -22.8 to +1.1 ps (runs/top-clock.rst).
 set settings(clock_tree_skew)  70
 
+# Longest wire between two cells of the tree, in um. At global route the tree's upper
+# nets, one BUFx16f driving two or three buffers 130 to 240 um away around the
+# partitions, reached 225 to 325 ps of slew, and those of 60 to 75 um 90 to 120 ps.
+# The tree builder reports that it cannot keep the distance everywhere (cells up to
+# 127 um apart), but with 60 um global route read -101.3 ps in place of -337.0 ps, and
+# 100 um gave -111.6 ps (runs T-Y18 and T-Y18b, runs/port-mends.rst).
+set settings(clock_buffer_distance) 60
+
 # Partition clocks later than the balance, in ps. On T-X3 the update data into u_part1
 # and u_part3 missed setup by 24 and 25 ps at sign-off. The other paths out of u_part3
 # had 114 ps or more, and those out of u_part1 77 ps or more but for its return bus
