@@ -78,4 +78,10 @@ T-Y14     top        top-stage        final          -21.2     -590.9      1.8  
 T-Y15     top        top-stage        final          +0.7      0           1.7     0         0      153,823  130,580
 T-Y16     top        top-stage        final          +1.4      0           3.0     0         0      153,823  130,581
 T-Y17     top        top-stage        final          +1.5      0           3.0     0         0      153,823  130,581
+R10-0     partition  port-mends       final          -24.0     -33.5       -0.7    0         0      21,834   61,643
+R10a      partition  port-mends       final          +0.2      0           5.5     0         0      21,661   59,885
+R10       partition  port-mends       final          +2.0      0           3.7     0         0      21,721   60,666
+T-Y18-0   top        port-mends       global route   -337.0    -506,795    -17.4   5         -      154,815  138,536
+T-Y18     top        port-mends       final          -37.5     -1,192      2.6     5         0      153,824  130,455
+T-Y18b    top        port-mends       reroute        -44.5     -1,684      4.2     9         0      154,391  130,182
 ========  =========  ===============  =============  ========  ==========  ======  ========  =====  =======  =======
