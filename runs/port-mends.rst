@@ -81,14 +81,15 @@ revision. Its final stage reads setup -37.5 ps at SS (TNS -1,192.1 ps), hold
 cells. The failing ends are the enables of the slot table's clock gates, which
 the tree reaches about 260 ps before the registers, from ``u_retire``,
 ``u_map_ctrl.cancel_valid`` and the map banks' buffer slots, and the fetch
-request inputs into ``u_fetch_port0`` and ``u_fetch_port1``:
+request inputs into ``u_fetch_port0`` and ``u_fetch_port1``. The worst path of
+the routed repair's stage is::
 
     Startpoint: u_retire.g_part[1].words[0]$_DFF_P_
     Endpoint: u_slot_table.g_slot[2].u_gate.u_icg
      764.1 ^ u_retire.g_part[1].words[0]$_DFF_P_/CLK
     1240.8 v u_slot_table.g_slot[2].u_gate.u_icg/ENA
     1241.3 ^ u_slot_table.g_slot[2].u_gate.u_icg/CLK (next edge)
-     -43.3 slack (VIOLATED)      (9_eco stage)
+     -43.3 slack (VIOLATED)
 
 The routed repair also took the output buffer of ``scan_out[13]`` for two
 inverters, so one port has no buffer. These misses, and the overflow, stand in
