@@ -429,30 +429,15 @@ a 256x64 and 1 mW for the others.
 9. ECO
 ======
 
-The ECO keeps a zero-count line out of the free bitmap until the fetches that
-reached the partition no later than its last decrement have returned (the plan,
-section 17). It is placed in the partition master beside the count register file
-and adds no port. The outline, pins and budgets stay fixed, both levels close
-again to the same targets, and at least 97% of the partition's placed instances
-keep their master and location. At the ports, a draw's done may then follow the
-transfer of the draw's last fetch request (section 2.2).
-
-The ECO's set is built with ``make handoff HANDOFF_ECO=1``. Built from the ECO
-partition (run E1, 98.55% of its placed instances kept) and top T-Y17 on the
-ECO's views, it passes every check of section 7.3. The table gives its slack.
-
-===========================  ==============  ==============
-Figure                       Setup, SS       Hold
-===========================  ==============  ==============
-ECO partition, read back     +15.00 ps       +15.79 ps (SS)
-top on the ECO views         +0.30 ps        +5.40 ps (SS)
-flat, functional mode        -22.2 ps        +0.5 ps (FF)
-flat, shift mode             +472.9 ps       +0.5 ps (FF)
-===========================  ==============  ==============
-
-Flat setup at SS misses by 22.2 ps on 31 ends on paths from the top's ports, for
-the reason given in section 5, and is listed as open with the design's own flat
-timing.
+The partition keeps a zero-count line out of the free bitmap until the fetches
+that reached it no later than its last decrement have returned (the plan,
+section 17), so a draw's done may follow the transfer of the draw's last fetch
+request (section 2.2). The fence was first made as an ECO on the routed
+partition of release 1.1, with outline, pins and budgets fixed. Since release
+1.3 the partition's RTL carries it and the partition is laid out with it from
+synthesis, so the hand-off set of section 7 is the only one. The ECO's own set
+and its flat timing are built from a checkout of commit 08b4f27 with
+``make handoff HANDOFF_ECO=1``.
 
 10. Known limitations
 =====================
