@@ -51,17 +51,17 @@ like their other inputs.
 
 The clock reaches the partitions' registers through the top's tree and then
 each partition's own tree from its ``clk`` pin. The arrival at register clock
-pins in the flat timing of the hand-off (top T-Y17 with partition R9) is given
+pins in the flat timing of the hand-off (top T-Y18 with partition R10) is given
 below, earliest early to latest late. The east partitions, ``u_part1`` and
-``u_part3``, are clocked about 44 ps later than the west ones by two buffers at
+``u_part3``, are clocked about 40 ps later than the west ones by two buffers at
 their clock pins.
 
 ==========  ==================  ==================  ==================
 Corner      Top registers       Partition           Partition alone
                                 registers, flat     (from its pin)
 ==========  ==================  ==================  ==================
-SS          447.4 to 587.9 ps   468.8 to 630.7 ps   196.6 to 275.0 ps
-FF          294.7 to 396.6 ps   310.5 to 418.0 ps   118.2 to 172.6 ps
+SS          635.1 to 782.0 ps   632.7 to 820.0 ps   186.7 to 271.9 ps
+FF          407.7 to 506.9 ps   410.5 to 536.8 ps   114.5 to 169.8 ps
 ==========  ==================  ==================  ==================
 
 2. Obligations of the neighbours
@@ -198,14 +198,15 @@ total                                                             680   554
 The top's constraints set no delay at the partition's pins. The top times each
 partition by its timing view, whose arcs hold the partition's side, and the
 flat timing across both levels checks the sum of both sides on every channel.
-On the hand-off's layouts (top T-Y17 with partition R9) flat timing misses setup
-at SS by 21.1 ps on 31 ends, every one at a top port. The worst are fetch
-request inputs (``fch1_req_version[1]`` at -21.1 ps), whose port delays count
-from the flat mean clock arrival. That mean is 536.9 ps at SS, against 514.4 ps
-for the top alone, which meets the same ports by 2.2 ps. Setup is met across the
-boundary by 13.2 ps and inside the partitions by 25.8 ps. Hold is met flat in
-both modes, by 5.4 ps at SS and by 1.4 ps at FF on a fetch return output
-(``fch1_ret_data[468]``).
+On the hand-off's layouts (top T-Y18 with partition R10) flat timing misses
+setup at SS by 51.4 ps on 44 ends. The worst are at the top's ports, where the
+top alone misses by 38.6 ps, and across the boundary the update data into
+``u_part1`` misses by 23.6 ps (22.8 ps in the top alone). These follow the top's
+own miss in the flow (README, section 1.2). The fetch request ports also count
+their delays from the flat mean clock arrival, 721.5 ps at SS against 706.4 ps
+for the top alone. Setup is met inside the partitions by 22.9 ps. Hold is met
+flat in both modes, by 6.7 ps at SS and by 3.5 ps at FF. The flat sessions read
+``constraints/cbr_flat.sdc`` (section 7.2).
 
 6. Supply
 =========
@@ -245,12 +246,15 @@ straps at these points.
 
 The static drop limit of 3% a rail is shared between the levels, since their
 drops add. The shares and the measured drops are listed below, at the typical
-corner where sign-off judges the drop.
+corner where sign-off judges the drop. The top's figures are those of T-Y17 over R9,
+whose grid T-Y18 keeps; the spread check reads the top's power from a whole
+sign-off run, which has not been made on T-Y18.
 
 =========  =====  ========  ==========================  ========================
 Level      Share  At 0.70V  Measured                    Run
 =========  =====  ========  ==========================  ========================
-partition  1%     7 mV      0.87%                       R9, whole sign-off run
+partition  1%     7 mV      0.76% ``VDD``, 0.80%        R10, whole sign-off run
+                            ``VSS``
 top        2%     14 mV     1.59% ``VDD`` (11.1 mV),    T-Y17, spread drop check
                             1.87% ``VSS`` (13.1 mV)
 both       3%     21 mV     2.46% ``VDD``, 2.74%        sum of R9 and T-Y17
@@ -284,31 +288,31 @@ while the layouts are held.
 ``make handoff-case`` plants faults in copies of the set, and every check must
 fail them.
 
-The set described here was built with the layouts held, from partition run R9
-and top run T-Y17 (the flow of commit e829c17).
+The set described here was built on 2026-12-27 with the layouts held, from
+partition run R10 and top run T-Y18 (the flow of commit 8098101).
 
 7.2 Contents
 ------------
 
-The set holds the views below, with the sizes of the R9 and T-Y17 set.
+The set holds the views below, with the sizes of the R10 and T-Y18 set.
 
 ==============================  =========================  =================================  ========
 File                            View                       Made by                            Size
 ==============================  =========================  =================================  ========
 ``gds/cbr_part.gds``            partition layout           the flow's stream of the final     94 MB
                                                            DEF with the kit's cell layouts
-``gds/cbr_top.gds``             top layout, with the       the same, with the partition's     556 MB
+``gds/cbr_top.gds``             top layout, with the       the same, with the partition's     564 MB
                                 partition placed four      GDS in each placement
                                 times
 ``lef/cbr_part.lef``            partition abstract         abstract of the placed partition,  0.2 MB
                                                            M1 to M6 blocked over the outline
-``lib/cbr_part_CORNER.lib``     partition timing at SS,    timing model of the routed and     3.2 to
-                                TT and FF                  extracted partition, one session   3.3 MB
+``lib/cbr_part_CORNER.lib``     partition timing at SS,    timing model of the routed and     3.3 to
+                                TT and FF                  extracted partition, one session   3.4 MB
                                                            a corner, with no input driver     each
 ``netlist/LEVEL.v``             netlist of each level      the final stage of each level      11 MB,
                                                                                               134 MB
 ``spef/LEVEL_CORNER.spef``      parasitics of each level   extraction of the final database   57 MB,
-                                at SS, TT and FF           with the kit's rules, one session  163 MB
+                                at SS, TT and FF           with the kit's rules, one session  166 MB
                                                            a corner                           each
 ``sdc/LEVEL.MODE.sdc``          effective constraints of   the timing tool on the final       0.6 to
                                 each level in func and     database at SS, from the           0.8 MB
@@ -319,7 +323,7 @@ File                            View                       Made by              
                                 for flat timing
 ``budgets/cbr_part.MODE.txt``   partition port budgets,    read from the effective            98 kB
                                 one row a port             constraints                        each
-``timing/flat/``                flat timing reports        ``make flat-timing``               0.5 MB
+``timing/flat/``                flat timing reports        ``make flat-timing``               0.7 MB
 ``timing/verdicts.txt``         verdicts of that run       the same                           3 kB
 ``checks/``                     results of the checks      section 7.3                        5 kB
 ``manifest.tsv``                file list, sizes, digests  the hand-off script                6 kB
@@ -349,23 +353,23 @@ alone beside them (``part_*`` and ``top_*``).
 ----------
 
 Every view is checked before the manifest lists it. The checks and their
-results on the R9 and T-Y17 set are listed below.
+results on the R10 and T-Y18 set are listed below.
 
 =============  =============================================  ==========================
-Check          What is compared                               Result on R9 and T-Y17
+Check          What is compared                               Result on R10 and T-Y18
 =============  =============================================  ==========================
 read-back      netlist, SS parasitics and effective           equal in all 4 sessions
-               constraints of each level and mode, read in a  (top func: setup +2.21,
-               new session, against the final database with   hold +5.40 ps, 2
+               constraints of each level and mode, read in a  (top func: setup -38.59,
+               new session, against the final database with   hold +6.73 ps, 3
                the committed constraints: worst and total     endpoints bounded by
                slack, drivers without parasitics,             ``set_max_delay`` alone)
                unconstrained endpoints
-abstract       size against the die of the final DEF, signal  261.738 x 122.580 um,
+abstract       size against the die of the final DEF, signal  262.116 x 122.580 um,
                pins against the netlist's ports, supply pins  1,234 pins, ``VDD`` and
                                                               ``VSS``
 timing views   pins and directions against the netlist,       all three match, mean
-               nominal voltage and temperature against the    clock-to-output SS 366.6,
-               kit's cells of the corner, mean clock-to-      TT 268.6, FF 213.4 ps
+               nominal voltage and temperature against the    clock-to-output SS 368.5,
+               kit's cells of the corner, mean clock-to-      TT 269.7, FF 214.7 ps
                output falling from SS to TT to FF
 parasitics     design name, and each corner's file against    equal
                SS's apart from the date line
@@ -377,8 +381,8 @@ GDS            one top cell each, outlines against the        all match, 4 place
                partition cell in the top against the
                partition's GDS (shapes by layer, instances
                by cell)
-flat timing    the run's verdicts and its reports present     func SS setup -21.1 ps
-                                                              on 31 ends, open and
+flat timing    the run's verdicts and its reports present     func SS setup -51.4 ps
+                                                              on 44 ends, open and
                                                               listed as pending, every
                                                               other verdict passes
 =============  =============================================  ==========================
@@ -397,11 +401,8 @@ again.
 The hand-off checks leave out the items below.
 
 - DRC and LVS of the hand-off GDS. They are part of each level's sign-off run.
-  R9 passed its whole run, and the top's whole run on T-Y17 passed both (its
-  verdict is open only on the drop analysis's 'tool:' row). For the ECO set, E1
-  passed its whole run and its release run, and the top ECO's whole run passed
-  both (its verdict is open on the 'tool:' rows of the drop analysis and the
-  frozen check).
+  R10 passed both in its whole run. The top's whole run was not made on T-Y18,
+  so its DRC and LVS are not judged on the present top.
   The GDS check compares outlines, placements and counts, not geometry.
 - The kit ships no layout for its SRAMs, so the GDS does not contain their
   contents.
