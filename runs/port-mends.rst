@@ -98,7 +98,34 @@ enables arrive late because the gates sit high in the tree, and a gate placed
 lower, or its enable registered a cycle earlier, would give those paths back
 the tree's latency.
 
-4. Not done
+4. Flat timing and hand-off
+===========================
+
+Flat timing of T-Y18 over R10, with the partitions' SRAMs derated, misses
+setup at SS by 51.4 ps on 44 of 126,345 ends and meets hold (+6.7 ps at SS,
++3.5 ps at FF). The shift mode meets both.
+
+=====================  ========  =========  ==========  ==============
+Paths, func SS setup   Flat      Top alone  Part alone  Flat - alone
+=====================  ========  =========  ==========  ==============
+top registers          -37.5 ps  -37.5 ps   -           0.0 ps
+top ports              -51.4 ps  -38.6 ps   -           -12.8 ps
+across the boundary    -23.6 ps  -22.8 ps   +6.3 ps     -0.8 ps
+inside a partition     +22.9 ps  -          +22.9 ps    0.0 ps
+=====================  ========  =========  ==========  ==============
+
+The derates were checked on T-Y17 over R9: one SRAM read's clock-to-output
+went from 228.9 to 239.8 ps late and from 207.1 to 196.2 ps early with
+``constraints/cbr_flat.sdc`` read, and the worst flat figures stayed at
+-21.1 ps setup and +1.4 ps hold at FF, since no SRAM path was among them.
+
+The hand-off set of R10 and T-Y18 passes every check of the integration notes,
+section 7.3, with flat setup open. All 40 scan chains of T-Y18 shift. The
+layout metrics give T-Y18 a worst register clock pin within the target and
+36.6% SLVT cells at the top alone, over the 35% of the Vt mix (19.6% with the
+partitions).
+
+5. Not done
 ===========
 
 The top's whole sign-off run was not made on T-Y18; its timing, electrical and
