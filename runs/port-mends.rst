@@ -121,9 +121,11 @@ went from 228.9 to 239.8 ps late and from 207.1 to 196.2 ps early with
 
 The hand-off set of R10 and T-Y18 passes every check of the integration notes,
 section 7.3, with flat setup open. All 40 scan chains of T-Y18 shift. The
-layout metrics give T-Y18 a worst register clock pin within the target and
-36.6% SLVT cells at the top alone, over the 35% of the Vt mix (19.6% with the
-partitions).
+layout metrics report 36.6% SLVT cells at the top alone, over the 35% of the Vt
+mix (19.6% with the partitions), and a worst clock-tree pin of 206.3 ps at SS at
+the root buffer's input from the clock port. The constraints set no clock-path
+slew limit, so that figure is reported only. At register, gate and SRAM clock
+pins the final stage reads 53.4 ps.
 
 5. Not done
 ===========
