@@ -2456,6 +2456,93 @@ module cbr_tb;
     end
   endtask
 
+  int dirty_trials = 32;
+
+  // New versions taken while a map word of the slot is dirty and its bank
+  // still holds another word. Each trial updates one slot in banks b + 3 and
+  // b + 5, then the other word of bank b and last the tested word, on
+  // consecutive edges while fetches hold banks b and b + 1. The begin follows
+  // 0 or 1 edges after the last update, and the update that needs the new
+  // version 1 to 3 edges after it. Both words of bank b are updated in lines
+  // not yet written in the version, so that the updates change them. The
+  // trial's draw fetches the updated lines of the old version, and the next
+  // trial's draw those of the new one. The 32 trials test each slot in both
+  // words of banks s and s + 4, and 128 trials test every word.
+  task automatic case_version_over_dirty_words();
+    int holder;
+    int draw;
+    int slot;
+    int lines [4];
+    start_case("new versions while map words of their slots are dirty");
+    open_draw(holder);
+    hammer_draw = holder;
+
+    // Every slot leaves the version that the holder binds
+    for (int s = 0; s < 8; s++)
+      push_update(s, (s + 3) % 8, random_line(), '1);
+    wait_updates_taken();
+    wait_cycles(120);
+
+    for (int trial = 0; trial < dirty_trials; trial++) begin
+      int  half = (trial / 8) % 2;
+      int  bank = (trial % 8 + 4 * (trial / 16) + trial / 32) % 8;
+      int  offset = 1 + trial % 3;
+      int  begin_gap = ((trial / 3) % 2) % offset;
+      int  last_slot = slot;
+      int  last_lines [4] = lines;
+      slot = trial % 8;
+
+      // Two other banks, the other word of the held bank, then the tested word
+      lines[0] = (bank + 3) % 8 + 8 * random_below(8);
+      lines[1] = (bank + 5) % 8 + 8 * random_below(8);
+      lines[2] = bank + 32 * (1 - half) + 8 * random_below(4);
+      lines[3] = bank + 32 * half + 8 * random_below(4);
+
+      hammer_bank = bank;
+      hammer_on = 1;
+      wait_cycles(5);
+
+      // Updates on consecutive edges
+      foreach (lines[k])
+        push_update(slot, lines[k], random_line(), partial_enables());
+
+      // Begin, then the update that needs a new version
+      while (update_queue.size() > 1)
+        @(stepped);
+      wait_cycles(begin_gap);
+      draw = take_draw_id();
+      push_begin(draw);
+      while (begin_queue.size() > 0)
+        @(stepped);
+      wait_cycles(offset - 1 - begin_gap);
+      push_update(slot, lines[0], random_line(), partial_enables());
+      wait_bound(draw);
+      hammer_on = 0;
+
+      // This slot's old version and the last slot's new one
+      foreach (lines[k])
+        push_fetch(k % 2, draw, slot, lines[k]);
+      if (trial > 0)
+        foreach (last_lines[k])
+          push_fetch(1 - k % 2, draw, last_slot, last_lines[k]);
+      close_draw(draw);
+
+      // The next trial's updates come 8 edges after the done, and the holding
+      // fetches resume 4 edges after it, so that the slot is released by then
+      wait_returns(holder);
+      wait_cycles(3);
+    end
+
+    // The last slot's new version
+    wait_updates_taken();
+    open_draw(draw);
+    foreach (lines[k])
+      push_fetch(k % 2, draw, slot, lines[k]);
+    close_draw(draw);
+    close_draw(holder);
+    check_status("after new versions over dirty map words");
+  endtask
+
   // Every one of the 128 versions is taken, then an update waits for one
   task automatic case_all_versions();
     int draw [17];
@@ -2627,6 +2714,7 @@ module cbr_tb;
     // The list holds twelve runs at most, so the models' cases come here too
     run_case(CASE_MODELS);
     case_done_with_other_fetches();
+    case_version_over_dirty_words();
   endtask
 
   // ==========================================================================
@@ -4285,6 +4373,8 @@ module cbr_tb;
     model.trace = $test$plusargs("trace");
     if (!$value$plusargs("buffer_trials=%d", buffer_trials))
       buffer_trials = 16;
+    if (!$value$plusargs("dirty_trials=%d", dirty_trials))
+      dirty_trials = 32;
     begin
       string order;
       if ($value$plusargs("order=%s", order))
