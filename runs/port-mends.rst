@@ -130,7 +130,10 @@ pins the final stage reads 53.4 ps.
 5. Not done
 ===========
 
-The top's whole sign-off run was not made on T-Y18; its timing, electrical and
-clock checks were run by group (runs/signoff/cbr_top_ty18.txt). The flow's
+The top's whole sign-off run was not made on T-Y18. Its slack and electrical
+checks were run by group (runs/signoff/cbr_top_ty18.txt): electrical passes,
+and slack fails on setup alone (-38.25 ps at SS on 41 ends, hold met at every
+corner). The clocks, sdc and constrained checks of that run had not ended when
+this record was written. The flow's
 detailed routing of the top took 32 minutes on T-Y18, against 12 on T-Y17,
 because of the overflow.
