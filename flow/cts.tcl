@@ -22,6 +22,90 @@ foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter is_memory] -f
 puts "SRAM clock pins off the tree: [llength $sram_pins]"
 
 # ----------------------------------------------------------------------------
+# Clock gates split by place
+# ----------------------------------------------------------------------------
+# A gate whose registers stand far apart heads a deep branch, so the tree clocks it
+# well before them and its enable loses that time. A level may set clock_gate_split to
+# a pattern of gate names and a span in um. Each such gate whose registers spread
+# further than the span along either axis gets copies: its registers are cut, in order
+# of place along their longer axis, into groups of about that extent, and each group
+# takes a gate of its own with the same clock, enable and scan enable at the group's
+# centre. The first group keeps the gate. The top's settings do not set it: on run
+# T-Y19 the project's equivalence check found no partner for the copies
+# (runs/top-gates.rst).
+proc gate_sinks {gate} {
+  set output [$gate findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} { return {} }
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+proc split_clock_gates {pattern span} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $span]
+  set gates 0
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {![regexp {^ICGx} [[$gate getMaster] getName]]} continue
+    if {![regexp $pattern [$gate getName]]} continue
+    set sinks [gate_sinks $gate]
+    if {[llength $sinks] < 2} continue
+    set xs [lmap iterm $sinks { lindex [center [[$iterm getInst] getBBox]] 0 }]
+    set ys [lmap iterm $sinks { lindex [center [[$iterm getInst] getBBox]] 1 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set extent [expr {max($width, $height)}]
+    if {$extent <= $limit} continue
+    set axis [expr {$height > $width ? 1 : 0}]
+    set count [expr {int(ceil(double($extent) / $limit))}]
+    set ordered [lsort -integer -index 1 [lmap iterm $sinks { list $iterm [lindex [center [[$iterm getInst] getBBox]] $axis] }]]
+    set size [expr {int(ceil(double([llength $ordered]) / $count))}]
+    for {set group 0} {$group < $count} {incr group} {
+      set members [lmap entry [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] { lindex $entry 0 }]
+      if {![llength $members]} continue
+      if {$group == 0} {
+        set head $gate
+      } else {
+        set head [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$group"]
+        foreach pin {CLK ENA SE} {
+          [$head findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_split$group"]
+        $net setSigType CLOCK
+        [$head findITerm GCLK] connect $net
+        foreach iterm $members {
+          set mterm [$iterm getMTerm]
+          set inst [$iterm getInst]
+          $iterm disconnect
+          [$inst findITerm [$mterm getName]] connect $net
+        }
+        incr copies
+      }
+      set cx [expr {round([tcl::mathop::+ {*}[lmap iterm $members { lindex [center [[$iterm getInst] getBBox]] 0 }]] / [llength $members])}]
+      set cy [expr {round([tcl::mathop::+ {*}[lmap iterm $members { lindex [center [[$iterm getInst] getBBox]] 1 }]] / [llength $members])}]
+      $head setLocation $cx $cy
+      $head setPlacementStatus PLACED
+    }
+    incr gates
+    puts [format "Clock gate %s: %d registers over %.1f um, %d gates" [$gate getName] [llength $sinks] \
+      [ord::dbu_to_microns $extent] $count]
+  }
+  puts "Clock gates split: $gates, copies added: $copies"
+  if {$copies} {
+    connect_supplies
+    detailed_placement
+  }
+}
+
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+if {[info exists settings(clock_gate_split)]} {
+  split_clock_gates {*}$settings(clock_gate_split)
+}
+
+# ----------------------------------------------------------------------------
 # Register tree
 # ----------------------------------------------------------------------------
 # The tree aims a quarter under the slew limit at the slow corner. Wires at global
@@ -45,10 +129,6 @@ proc input_net {inst} {
     if {[$iterm isInputSignal]} { return [$iterm getNet] }
   }
   return "NULL"
-}
-
-proc center {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # Tree buffers below a net, through buffers alone, that drive register clock pins
@@ -128,6 +208,29 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
+
+# ----------------------------------------------------------------------------
+# Clock gates on critical enables
+# ----------------------------------------------------------------------------
+# Repairs leave clock gates alone. A level that sets clock_gate_swap_margin gives each
+# gate whose enable has less setup slack than that (in ps) the SLVT cell of its size,
+# whose setup time at SS is about 35 ps against about 60 ps for RVT. No level sets it
+# yet; run T-Y19 did (runs/top-gates.rst).
+if {[info exists settings(clock_gate_swap_margin)]} {
+  set swapped 0
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICGx*_ASAP7_75t_R"] {
+    set slack ""
+    foreach pin [get_pins -of_objects $gate] {
+      if {[get_property $pin lib_pin_name] eq "ENA"} { set slack [get_property $pin slack_max] }
+    }
+    if {$slack eq "" || $slack >= $settings(clock_gate_swap_margin)} continue
+    regexp {^(ICGx[0-9]+)_ASAP7_75t_R$} [get_property $gate ref_name] -> size
+    replace_cell $gate ${size}_ASAP7_75t_SL
+    incr swapped
+  }
+  puts "Clock gates under $settings(clock_gate_swap_margin) ps of enable slack, swapped to SLVT: $swapped"
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Partition clock delays

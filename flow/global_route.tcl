@@ -12,7 +12,11 @@ set tech  [ord::get_db_tech]
 # ----------------------------------------------------------------------------
 # Layers and capacity
 # ----------------------------------------------------------------------------
-set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
+# A level may give the clock a range of its own from here on (clock_route_layers, set
+# by no level yet; run T-Y19 took M6 and M7, runs/top-gates.rst); the floorplan and
+# placement read clock_layers
+set clock_route [expr {[info exists settings(clock_route_layers)] ? $settings(clock_route_layers) : $settings(clock_layers)}]
+set_routing_layers -signal $settings(signal_layers) -clock $clock_route
 foreach {layers adjustment} $settings(route_adjustments) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
