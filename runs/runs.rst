@@ -84,4 +84,10 @@ R10       partition  port-mends       final          +2.0      0           3.7  
 T-Y18-0   top        port-mends       global route   -337.0    -506,795    -17.4   5         -      154,815  138,536
 T-Y18     top        port-mends       final          -37.5     -1,192      2.6     5         0      153,824  130,455
 T-Y18b    top        port-mends       reroute        -44.5     -1,684      4.2     9         0      154,391  130,182
+T-Y19a    top        top-gates        final          -36.0     -799.1      1.1     7         0      153,512  121,088
+T-Y19d    top        top-gates        global route   -112.6    -15,382     1.5     9         -      153,882  124,078
+T-Y19e    top        top-gates        clock tree     -60.1     -1,533      -0.5    -         -      151,203  113,526
+T-Y19     top        top-gates        routed repair  -15.5     -29.5       -0.7    17        18     152,644  121,833
+T-Y19c    top        top-gates        global route   -146.6    -7,299      -29.6   7         -      152,742  120,960
+T-Y19f    top        top-gates        global route   -303.8    -424,970    -30.4   8         -      154,334  132,134
 ========  =========  ===============  =============  ========  ==========  ======  ========  =====  =======  =======
