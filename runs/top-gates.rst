@@ -22,8 +22,9 @@ hold buffers that make it up cost about twice their delay at SS. The tree of
 T-Y18, whose cells stand at most 60 um apart, had a mean latency of about
 715 ps at SS against 514 ps on T-Y17, and the fetch request paths lost about
 50 ps to it. On T-Y19a (below), the capture registers were also clocked 24 ps
-after the mean at SS and 28 ps after it at FF; each path held seven to nine
-hold buffers and missed setup by up to 36 ps.
+after the mean at SS and 28 ps after it at FF; in a session of the top alone,
+the path from ``fch1_req_version[3]`` held nine hold buffers and missed setup by
+27.8 ps, and the final stage's worst fetch request path missed by 36.0 ps.
 
 Each mask gate of the slot table drives 144 registers (the slot's written,
 pending and dirty bits), which stand beside the map banks over 245 to 261 um
@@ -88,14 +89,16 @@ routed repair (stage 9_eco) then took the top to:
 - hold -0.7 ps at FF on one map bank's SRAM data input
 - 152,644 um2 of cells, 121,833 cells, 24.3% of them SLVT (T-Y18: 36.6%)
 - a worst clock pin of 58.2 ps
-- 18 router markers, all at the south-east corner of the south strip, where the
-  east-west wires turn beside ``u_part3``
+- 18 router markers: 16 where the north strip meets the east column, beside
+  ``u_part1`` (x 571 to 593 um, y 307 to 320 um), and 2 at the south strip's
+  east end
 
 Its reroute stage then routed the markers' nets again, in calls of detailed
 routing of about eight minutes each. The 25 calls each left 16 to 79 markers,
-and the stage was stopped after 106 minutes. Detailed routing and the routed
-repair had taken 45 minutes each, against 29 and 20 on T-Y18, on a machine that
-ran three other layouts beside them.
+those of the last at the north strip's east end, and the stage was stopped after
+106 minutes. Detailed routing and the routed repair had taken 45 minutes each,
+against 29 and 20 on T-Y18, on a machine that ran three other layouts beside
+them.
 
 4. Equivalence
 ==============
@@ -131,5 +134,5 @@ no level sets (flow/cts.tcl, flow/global_route.tcl).
   four gates would drive the 36 written, pending and dirty bits of its bank
   pair's lines beside that pair, with an enable from 20 clears in place of 80.
   The equivalence check then compares the RTL's own gates.
-- Clear the strips' south-east corner for the clock's M6 and M7 wires, and bring
+- Clear the north strip's east end for the clock's M6 and M7 wires, and bring
   detailed routing back to T-Y18's time, which CI's time limit needs.
