@@ -93,52 +93,89 @@ module cbr_slot_table (
   endgenerate
 
   // Per-slot masks
+  // Each slot's masks are clocked by four gates, one for each pair of map banks
+  // (bank = line mod 8, so a pair shares line[2:1]). A gate clocks the 16 lines
+  // and 4 map words of its pair, which stand beside those two banks, and opens
+  // on a reset of the slot, an update to the slot or a clear of its own lines
+  // and words.
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_slot
-      wire        mask_clk;
       wire        mine;
       wire        copy;
-      wire        touched;
       wire [63:0] line_onehot;
       wire [63:0] valid_mask;
       wire [15:0] word_onehot;
-      reg  [63:0] written;
-      reg  [63:0] pending;
-      reg  [15:0] dirty;
+      wire [63:0] line_clear;
+      wire [15:0] word_clear;
+      wire [3:0]  pair_clk;
+      wire [63:0] written;
+      wire [63:0] pending;
+      wire [15:0] dirty;
 
       assign mine        = write_valid & (write_slot == s);
       assign copy        = mine & write_new_version;
       assign line_onehot = 64'd1 << write_line;
       assign word_onehot = 16'd1 << {write_line[5], write_line[2:0]};
+      assign line_clear  = pending_clear[s*64 +: 64];
+      assign word_clear  = dirty_clear[s*16 +: 16];
 
       for (l = 0; l < 64; l = l + 1) begin : g_valid
         assign valid_mask[l] = slot_entries[(s*64+l)*10+9];
       end
 
-      assign touched = ~slot_rst_n[s] | mine | (|pending_clear[s*64 +: 64]) | (|dirty_clear[s*16 +: 16]);
+      for (l = 0; l < 4; l = l + 1) begin : g_pair
+        wire [15:0] pair_lines;
+        wire [3:0]  pair_words;
+        genvar      k;
 
-      cbr_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (touched),
-        .scan_en   (scan_en),
-        .gated_clk (mask_clk)
-      );
+        // Lines 8*k + 2*l and 8*k + 2*l + 1; words 2*l, 2*l + 1, 8 + 2*l, 9 + 2*l
+        for (k = 0; k < 8; k = k + 1) begin : g_line
+          assign pair_lines[2*k]   = line_clear[8*k + 2*l];
+          assign pair_lines[2*k+1] = line_clear[8*k + 2*l + 1];
+        end
+        assign pair_words = {word_clear[9 + 2*l], word_clear[8 + 2*l], word_clear[2*l + 1], word_clear[2*l]};
+
+        cbr_clock_gate u_gate (
+          .clk       (clk),
+          .enable    (~slot_rst_n[s] | mine | (|pair_lines) | (|pair_words)),
+          .scan_en   (scan_en),
+          .gated_clk (pair_clk[l])
+        );
+      end
 
       // Initial versions have all map words to write
-      always @(posedge mask_clk) begin
-        if (!slot_rst_n[s]) begin
-          written <= 64'd0;
-          pending <= 64'd0;
-          dirty   <= 16'hffff;
-        end else if (copy) begin
-          written <= line_onehot;
-          pending <= valid_mask & ~line_onehot;
-          dirty   <= 16'hffff;
-        end else begin
-          written <= written | (mine ? line_onehot : 64'd0);
-          pending <= pending & ~pending_clear[s*64 +: 64] & ~(mine ? line_onehot : 64'd0);
-          dirty   <= (dirty & ~dirty_clear[s*16 +: 16]) | (mine ? word_onehot : 16'd0);
+      for (l = 0; l < 64; l = l + 1) begin : g_line
+        reg line_written;
+        reg line_pending;
+
+        always @(posedge pair_clk[(l / 2) % 4]) begin
+          if (!slot_rst_n[s]) begin
+            line_written <= 1'b0;
+            line_pending <= 1'b0;
+          end else if (copy) begin
+            line_written <= line_onehot[l];
+            line_pending <= valid_mask[l] & ~line_onehot[l];
+          end else begin
+            line_written <= line_written | (mine & line_onehot[l]);
+            line_pending <= line_pending & ~line_clear[l] & ~(mine & line_onehot[l]);
+          end
         end
+
+        assign written[l] = line_written;
+        assign pending[l] = line_pending;
+      end
+
+      for (l = 0; l < 16; l = l + 1) begin : g_word
+        reg word_dirty;
+
+        always @(posedge pair_clk[(l / 2) % 4]) begin
+          if (!slot_rst_n[s] | copy)
+            word_dirty <= 1'b1;
+          else
+            word_dirty <= (word_dirty & ~word_clear[l]) | (mine & word_onehot[l]);
+        end
+
+        assign dirty[l] = word_dirty;
       end
 
       assign written_flat[s*64 +: 64]  = written;
