@@ -115,8 +115,13 @@ if {[info exists settings(clock_gate_split)]} {
 set slew_aim [expr {$settings(clock_slew_aim) * $settings(clock_slew)}]
 set tree_skew [expr {[info exists settings(clock_tree_skew)] ? $settings(clock_tree_skew) : $settings(clock_skew)}]
 set tree_options {}
+# A level may bound the distance between the tree's cells, or the span of a cluster
+# of sinks under one cell.
 if {[info exists settings(clock_buffer_distance)]} {
   lappend tree_options -distance_between_buffers $settings(clock_buffer_distance)
+}
+if {[info exists settings(clock_cluster_diameter)]} {
+  lappend tree_options -sink_clustering_max_diameter $settings(clock_cluster_diameter)
 }
 clock_tree_synthesis -buf_list $settings(clock_buffers) -root_buf $settings(clock_root) \
   -max_slew $slew_aim -max_sink_slew $settings(clock_slew) -max_skew $tree_skew -no_inverters {*}$tree_options

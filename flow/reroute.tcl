@@ -24,6 +24,40 @@ proc marker_nets {file} {
   return [dict keys $nets]
 }
 
+# Nets on every cell within a window around each marker. A level that sets
+# reroute_window (in um) routes these again with the markers' own nets, so that the
+# router finds the knot's neighbours free to move.
+proc window_nets {file window} {
+  set block [ord::get_db_block]
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [lmap value [list [expr {$x0 - $window}] [expr {$y0 - $window}] [expr {$x1 + $window}] [expr {$y1 + $window}]] {
+      ord::microns_to_dbu $value
+    }]
+  }
+  if {[llength $boxes] != [count_markers $file]} {
+    error "window_nets: [llength $boxes] boxes read for [count_markers $file] markers in $file"
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach window $boxes {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] 1 }
+      }
+      break
+    }
+  }
+  return [dict keys $nets]
+}
+
 # ----------------------------------------------------------------------------
 # Reroute
 # ----------------------------------------------------------------------------
@@ -38,7 +72,11 @@ proc reroute_markers {calls} {
   for {set call 1} {$call <= $calls && $violations > 0} {incr call} {
     global_route -start_incremental
     set count 0
-    foreach name [marker_nets $drc_file] {
+    set names [marker_nets $drc_file]
+    if {[info exists settings(reroute_window)]} {
+      set names [lsort -unique [concat $names [window_nets $drc_file $settings(reroute_window)]]]
+    }
+    foreach name $names {
       set net [$block findNet $name]
       if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
       odb::dbWire_destroy [$net getWire]
