@@ -188,13 +188,24 @@ set settings(clock_skew)       30
 # from -166.9 to -136.8 ps and hold at FF from -22.8 to +1.1 ps (runs/top-clock.rst).
 set settings(clock_tree_skew)  70
 
-# Longest wire between two cells of the tree, in um. At global route the tree's upper
-# nets, one BUFx16f driving two or three buffers 130 to 240 um away around the
-# partitions, reached 225 to 325 ps of slew, and those of 60 to 75 um 90 to 120 ps.
-# The tree builder reports that it cannot keep the distance everywhere (cells up to
-# 127 um apart), but with 60 um global route read -101.3 ps in place of -337.0 ps, and
-# 100 um gave -111.6 ps (runs T-Y18 and T-Y18b, runs/port-mends.rst).
-set settings(clock_buffer_distance) 60
+# The tree is built with no bound on the distance between its cells, and routed on M6
+# and M7 from global route on, whose wires have about 60% of the resistance of M4 and
+# M5, so the tree is estimated on M6 (clock_wire_layer below). From T-Y18's placement
+# this took the tree's latency at SS from 469-726 ps to 298-537 ps (run T-Y19). The
+# floorplan and placement keep clock_layers.
+set settings(clock_route_layers) M6-M7
+
+# Widest span of a cluster of sinks under one tree cell, in um. Unbounded, the tree
+# builder hung the map bank 0 buffer gate and two tracker gates 100 um apart on one
+# leaf, which global route took round u_part1's corner at 225 ps of slew, and the
+# routed top read -69.8 ps (run T-Y20-0). At 50 um global route read -65.3 ps in place
+# of -126.4 ps, and the routed repair -17.1 ps; 30 and 70 um read -193.3 ps and
+# -72.0 ps with 22 tracks over (runs T-Y20a and T-Y20b, runs/top-gates.rst).
+set settings(clock_cluster_diameter) 50
+
+# Clock gates whose enable has less than this setup slack after the tree take the SLVT
+# cell, whose setup time at SS is about 35 ps against 60 ps for RVT (run T-Y19).
+set settings(clock_gate_swap_margin) 10
 
 # Partition clocks later than the balance, in ps. On T-X3 the update data into u_part1
 # and u_part3 missed setup by 24 and 25 ps at sign-off. The other paths out of u_part3
@@ -203,7 +214,7 @@ set settings(clock_buffer_distance) 60
 # partitions' inputs missed too (u_part0 -16 ps, u_part2 -43 ps), but their outputs had
 # too little to give (scan_out of u_part0 +17 ps, lane busy of u_part2 -14 ps).
 set settings(partition_clock_delay) {u_part1 35 u_part3 40}
-set settings(clock_wire_layer) M5
+set settings(clock_wire_layer) M6
 set settings(hold_margin)      5
 
 # Routed stages choose the port delays' reference register with their wires extracted
@@ -220,6 +231,13 @@ set settings(routed_hold_margin) 4
 # inputs and the fetch request inputs 10 to 15 ps worse than the flow's own timing of
 # the same database (run T-Y12R).
 set settings(routed_setup_margin) 20
+
+# Window around each router marker, in um, whose cells' nets the reroute stage routes
+# again with the marker's own nets. On T-Y19 the routed repair left 18 markers at the
+# north strip's east end beside u_part1, where the strip's east-west wires run at 90%
+# of their tracks, and 25 reroutes of the marker nets alone from new guides each left
+# 16 to 79 there (runs/top-gates.rst).
+set settings(reroute_window) 1.5
 
 # Paths under this setup slack at the end of the reroute stage take SLVT cells. At 10
 # ps, sign-off still read a partition return into the crossbar at -0.7 ps (T-Y16).
