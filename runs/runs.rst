@@ -90,4 +90,13 @@ T-Y19e    top        top-gates        clock tree     -60.1     -1,533      -0.5 
 T-Y19     top        top-gates        routed repair  -15.5     -29.5       -0.7    17        18     152,644  121,833
 T-Y19c    top        top-gates        global route   -146.6    -7,299      -29.6   7         -      152,742  120,960
 T-Y19f    top        top-gates        global route   -303.8    -424,970    -30.4   8         -      154,334  132,134
+T-Y20-0   top        top-gates        reroute        -69.8     -1,726      -0.0    10        0      153,508  123,283
+T-Y20c    top        top-gates        global route   -159.5    -51,569     -14.7   16        -      152,976  125,716
+T-Y20d    top        top-gates        clock tree     -7.0      -60.1       -128.5  -         -      151,672  107,941
+T-Y20e    top        top-gates        global route   -146.5    -21,391     3.8     5         -      153,153  123,535
+T-Y20f    top        top-gates        global route   -147.4    -36,332     -132.6  11        -      152,680  120,239
+T-Y20g    top        top-gates        global route   -140.7    -27,404     -67.0   10        -      153,269  120,583
+T-Y20a    top        top-gates        global route   -193.3    -5,447      1.1     7         -      152,984  124,172
+T-Y20     top        top-gates        final          -9.2      -20.8       2.6     5         0      153,309  123,067
+T-Y20b    top        top-gates        global route   -72.0     -4,016      -7.4    22        -      153,392  122,580
 ========  =========  ===============  =============  ========  ==========  ======  ========  =====  =======  =======

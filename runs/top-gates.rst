@@ -1,5 +1,5 @@
 ==============================================================================
-Top clock tree and the slot table's clock gates: T-Y19
+Top clock tree and the slot table's clock gates: T-Y19 and T-Y20
 ==============================================================================
 
 1. Cause
@@ -52,8 +52,9 @@ T-Y19d      the slot table's gates alone split (24 copies); gates under     n/r 
             tree clocked after the mean one level up the tree                                         route
 T-Y19e      as T-Y19d without the split                                     n/r          stopped      -
 T-Y19       the slot table's gates split (24 copies), gates under 10 ps to  298-537 ps   -80.6 ps     -15.5 ps,
-            SLVT (467), the tree's wires on M6 and M7 from global route on,                           routed
-            the tree built on M6's values, no distance kept between cells                             repair
+            SLVT (467), the tree's wires on M6 and M7 from global route                               routed
+            on, the tree built on M6's values, no distance kept between                               repair
+            cells
 T-Y19c      as T-Y19, but only the tree's trunk nets on M6 and M7 (a        as T-Y19     -146.6 ps    global
             setting of the router's own), the leaf nets on M4 to M7                                   route
 T-Y19f      as T-Y19 without the split                                      327-787 ps   -303.8 ps    global
@@ -126,13 +127,95 @@ revision, and the top's settings set none of its changes; the flow keeps the
 split, the SLVT swap of gates and the clock's own routing layers as settings that
 no level sets (flow/cts.tcl, flow/global_route.tcl).
 
-5. Next
+5. T-Y20: the mask gates split in the RTL
+=========================================
+
+Commit e452dc2 clocks each slot's written, pending and dirty bits by four
+gates, one for each pair of map banks (``line[2:1]``): each gate drives the 36
+bits of its pair's 16 lines and 4 map words, and its enable gathers their 20
+clears. The top's function checks on it passed (27 of 30 mutants caught, 17 of
+20 controls), and the equivalence check passed on its global-route netlist and
+on T-Y20's final one, since the gates are the RTL's own.
+
+Every trial below synthesizes and places that RTL once, with T-Y19's tree
+settings (the tree's wires on M6 and M7 from global route on, built on M6's
+values, no distance kept between its cells, gates under 10 ps of enable slack
+to SLVT), and runs the clock tree stage and the stages after it. T-Y20f and
+T-Y20g changed the global route stage alone, on T-Y20-0's tree.
+
+==========  ==============================================================  ===========  ===========  ===========
+Run         Change against T-Y20-0                                          Clock tree   Global       Last stage
+                                                                            stage        route        reached
+==========  ==============================================================  ===========  ===========  ===========
+T-Y20-0     (none)                                                          -0.2 ps      -126.4 ps,   -69.8 ps,
+                                                                                         10 over      reroute
+T-Y20c      the cells of the tree at most 100 um apart                      +1.4 ps      -159.5 ps,   global
+                                                                                         16 over      route
+T-Y20d      the cells of the tree at most 150 um apart                      -7.0 ps,     -            clock tree
+                                                                            hold -128.5
+T-Y20e      the cells of the tree at most 60 um apart                       -55.2 ps     -146.5 ps,   global
+                                                                                         5 over       route
+T-Y20f      every clock net given a longest length of 1.5 times its pins'   as T-Y20-0   -147.4 ps,   global
+            half perimeter plus 10 um at global route (a setting of the                  11 over      route
+            router's own), so that clock nets route first
+T-Y20g      the clock repaired once more after global route's last          as T-Y20-0   -140.7 ps,   global
+            incremental pass                                                             10 over      route
+T-Y20a      sink clusters at most 30 um across                              +0.9 ps      -193.3 ps,   global
+                                                                                         7 over       route
+T-Y20       sink clusters at most 50 um across                              -0.3 ps      -65.3 ps,    -9.2 ps,
+                                                                                         5 over       final
+T-Y20b      sink clusters at most 70 um across                              -2.1 ps      -72.0 ps,    global
+                                                                                         22 over      route
+==========  ==============================================================  ===========  ===========  ===========
+
+T-Y20-0's clock stage met setup, but global route read -126.4 ps, with hold
+-68.4 ps at FF and a worst clock pin of 220.3 ps. The router's own estimate of
+the tree on the first routes read 70.6 ps of slew; the incremental pass that
+routes the repair's changes moved the nets around its congestion, clock nets
+among them. The worst pin was the clock of map bank 0's buffer gate, on a leaf
+whose BUFx16f stood at x 569 um, y 309 um in the north strip, with two tracker
+gates 100 um away beside it: the route ran round ``u_part1``'s corner. Giving
+clock nets a longest length (T-Y20f) or repairing the tree again after the pass
+(T-Y20g) left the pin at 208 and 225 ps, since the tree's own estimate on the
+routes saw 63 ps there. T-Y20-0's detailed routing then read -62.9 ps with no
+marker, but the routed repair was taken back in each round, as it ended worse
+than it began, and the reroute stage ended at -69.8 ps on 14 hold buffers of the
+fetch request inputs (runs/port-mends.rst's reference conflict).
+
+A span limit on the sink clusters keeps such far pins off one leaf. At 50 um
+(T-Y20) the worst clock pin at global route read 138.3 ps (23 pins over 60 ps,
+against 86), and global route -65.3 ps. The stages after it:
+
+===============  ===========  ===========  ===========  ========  ======  =======
+Stage            Setup, SS    TNS          Hold, FF     Markers   SLVT    Worst
+                                                                          clock pin
+===============  ===========  ===========  ===========  ========  ======  =======
+clock tree       -0.3 ps      -0.3 ps      -18.0 ps     -         35.4%   72.6 ps
+global route     -65.3 ps     -5,423.2 ps  -15.9 ps     -         35.5%   138.3 ps
+detailed route   -70.9 ps     -1,867.1 ps  -6.4 ps      0         35.5%   63.9 ps
+routed repair    -17.1 ps     -187.6 ps    +1.7 ps      0         34.8%   58.0 ps
+reroute, final   -9.2 ps      -20.8 ps     +2.6 ps      0         35.9%   58.0 ps
+===============  ===========  ===========  ===========  ========  ======  =======
+
+Its tree reaches the registers at 350.2 to 678.7 ps at SS (T-Y18: 504.5 to
+845.6 ps). The final stage has 153,309 um2 of cells, 123,067 cells and no port
+without its buffer. Its four failing ends are fetch request inputs:
+``fch0_req_valid`` -9.2 ps, ``fch1_req_line[3]`` -8.3 ps,
+``fch0_req_version[3]`` -2.6 ps and ``fch1_req_version[3]`` -0.8 ps. The path
+of ``fch0_req_valid`` counts from a slot-table register clocked at 598.9 ps,
+passes four hold buffers and an AND3, and ends at an RVT register clocked at
+525.4 ps whose setup takes 28.3 ps. Detailed routing took 31 minutes and the
+routed repair 33, beside three other layouts; the reroute stage took 5 minutes.
+The clusters of 30 um made the tree's leaves short of drivers (62 pins over 60
+ps after the tree), and those of 70 um left 22 tracks over.
+
+6. Next
 =======
 
-- Split each mask gate of the slot table in the RTL, one gate for each pair of
-  map banks: the lines of a bank pair share ``line[2:1]``, so each of a slot's
-  four gates would drive the 36 written, pending and dirty bits of its bank
-  pair's lines beside that pair, with an enable from 20 clears in place of 80.
-  The equivalence check then compares the RTL's own gates.
-- Clear the north strip's east end for the clock's M6 and M7 wires, and bring
-  detailed routing back to T-Y18's time, which CI's time limit needs.
+- The fetch request inputs: their capture registers are clocked on branches
+  whose wires dominate their delay, so the fast corner asks for hold buffers
+  that cost twice their delay at SS. A branch for the fetch ports' request
+  registers that matches the reference register's composition, or an SLVT
+  capture register where its hold allows, would take the last 9.2 ps.
+- The top's SLVT share (35.9% of its own cells) is over the 35% of the Vt
+  mix.
