@@ -51,7 +51,7 @@ like their other inputs.
 
 The clock reaches the partitions' registers through the top's tree and then
 each partition's own tree from its ``clk`` pin. The arrival at register clock
-pins in the flat timing of the hand-off (top T-Y18 with partition R10) is given
+pins in the flat timing of the hand-off (top T-Y20 with partition R10) is given
 below, earliest early to latest late. The east partitions, ``u_part1`` and
 ``u_part3``, are clocked about 40 ps later than the west ones by two buffers at
 their clock pins.
@@ -60,8 +60,8 @@ their clock pins.
 Corner      Top registers       Partition           Partition alone
                                 registers, flat     (from its pin)
 ==========  ==================  ==================  ==================
-SS          635.1 to 782.0 ps   632.7 to 820.0 ps   186.7 to 271.9 ps
-FF          407.7 to 506.9 ps   410.5 to 536.8 ps   114.5 to 169.8 ps
+SS          481.2 to 640.4 ps   496.3 to 680.4 ps   186.7 to 271.9 ps
+FF          321.7 to 432.7 ps   332.9 to 463.6 ps   114.5 to 169.8 ps
 ==========  ==================  ==================  ==================
 
 2. Obligations of the neighbours
@@ -198,14 +198,15 @@ total                                                             680   554
 The top's constraints set no delay at the partition's pins. The top times each
 partition by its timing view, whose arcs hold the partition's side, and the
 flat timing across both levels checks the sum of both sides on every channel.
-On the hand-off's layouts (top T-Y18 with partition R10) flat timing misses
-setup at SS by 51.4 ps on 44 ends. The worst are at the top's ports, where the
-top alone misses by 38.6 ps, and across the boundary the update data into
-``u_part1`` misses by 23.6 ps (22.8 ps in the top alone). These follow the top's
-own miss in the flow (README, section 1.2). The fetch request ports also count
-their delays from the flat mean clock arrival, 721.5 ps at SS against 706.4 ps
-for the top alone. Setup is met inside the partitions by 22.9 ps. Hold is met
-flat in both modes, by 6.7 ps at SS and by 3.5 ps at FF. The flat sessions read
+On the hand-off's layouts (top T-Y20 with partition R10) flat timing misses
+setup at SS by 20.6 ps on 46 ends. The worst are the top's fetch request ports,
+where the top alone misses by 10.1 ps on 4 ends, since these ports count their
+delays from the flat mean clock arrival, 573.4 ps at SS against 561.8 ps for the
+top alone. Across the boundary the worst path, from ``scan_in[12]`` into a scan
+input of ``u_part0``, misses by 6.3 ps (+4.7 ps in the top alone). These follow
+the top's own miss in the flow (README, section 1.2). Setup is met inside the
+partitions by 22.9 ps. Hold is met flat in both modes, by 8.7 ps at SS and by
+3.7 ps at FF. The flat sessions read
 ``constraints/cbr_flat.sdc`` (section 7.2).
 
 6. Supply
@@ -246,28 +247,30 @@ straps at these points.
 
 The static drop limit of 3% a rail is shared between the levels, since their
 drops add. The shares and the measured drops are listed below, at the typical
-corner where sign-off judges the drop. The top's figures are those of T-Y17 over R9,
-whose grid T-Y18 keeps; the spread check reads the top's power from a whole
-sign-off run, which has not been made on T-Y18.
+corner where sign-off judges the drop. The top's figures are those of T-Y20 over
+R10, with the instance powers of T-Y20's whole sign-off run (549.7 mW in all).
 
 =========  =====  ========  ==========================  ========================
 Level      Share  At 0.70V  Measured                    Run
 =========  =====  ========  ==========================  ========================
 partition  1%     7 mV      0.76% ``VDD``, 0.80%        R10, whole sign-off run
                             ``VSS``
-top        2%     14 mV     1.59% ``VDD`` (11.1 mV),    T-Y17, spread drop check
-                            1.87% ``VSS`` (13.1 mV)
-both       3%     21 mV     2.46% ``VDD``, 2.74%        sum of R9 and T-Y17
+top        2%     14 mV     1.71% ``VDD`` (12.0 mV),    T-Y20, spread drop check
+                            2.44% ``VSS`` (17.1 mV)
+both       3%     21 mV     2.51% ``VDD``, 3.24%        sum of R10 and T-Y20
                             ``VSS``
 =========  =====  ========  ==========================  ========================
 
 The partition's share runs from its M6 pins to its cells, and the top's from
 the feed points to the partitions' M6 pins and the top's own cells. The
 sign-off drop analysis of the top loads each partition at one point at its
-centre, and on T-Y17 it read 6.05% on ``VDD`` and 5.83% on ``VSS``. The spread
+centre, and on T-Y20 it read 5.97% on ``VDD`` and 6.09% on ``VSS``. The spread
 drop check (``make ir-spread``) feeds each partition over all its supply pin
 vias and stands in for it. The difference stays listed as a limitation of the
-sign-off tool.
+sign-off tool. On T-Y20 the top misses its share on ``VSS`` at the tracker SRAMs
+(17.1 mV at ``u_tracker.u_slots_high``), on the grid whose check read 1.87% on
+T-Y17, and the sum misses the 3% limit. This stands open in
+``signoff/pending``.
 
 7. Hand-off views
 =================
@@ -289,19 +292,19 @@ while the layouts are held.
 fail them.
 
 The set described here was built on 2026-12-27 with the layouts held, from
-partition run R10 and top run T-Y18 (the flow of commit 8098101).
+partition run R10 and top run T-Y20 (the flow of commit 0082426).
 
 7.2 Contents
 ------------
 
-The set holds the views below, with the sizes of the R10 and T-Y18 set.
+The set holds the views below, with the sizes of the R10 and T-Y20 set.
 
 ==============================  =========================  =================================  ========
 File                            View                       Made by                            Size
 ==============================  =========================  =================================  ========
 ``gds/cbr_part.gds``            partition layout           the flow's stream of the final     94 MB
                                                            DEF with the kit's cell layouts
-``gds/cbr_top.gds``             top layout, with the       the same, with the partition's     564 MB
+``gds/cbr_top.gds``             top layout, with the       the same, with the partition's     554 MB
                                 partition placed four      GDS in each placement
                                 times
 ``lef/cbr_part.lef``            partition abstract         abstract of the placed partition,  0.2 MB
@@ -312,7 +315,7 @@ File                            View                       Made by              
 ``netlist/LEVEL.v``             netlist of each level      the final stage of each level      11 MB,
                                                                                               134 MB
 ``spef/LEVEL_CORNER.spef``      parasitics of each level   extraction of the final database   57 MB,
-                                at SS, TT and FF           with the kit's rules, one session  166 MB
+                                at SS, TT and FF           with the kit's rules, one session  162 MB
                                                            a corner                           each
 ``sdc/LEVEL.MODE.sdc``          effective constraints of   the timing tool on the final       0.6 to
                                 each level in func and     database at SS, from the           0.8 MB
@@ -353,14 +356,14 @@ alone beside them (``part_*`` and ``top_*``).
 ----------
 
 Every view is checked before the manifest lists it. The checks and their
-results on the R10 and T-Y18 set are listed below.
+results on the R10 and T-Y20 set are listed below.
 
 =============  =============================================  ==========================
-Check          What is compared                               Result on R10 and T-Y18
+Check          What is compared                               Result on R10 and T-Y20
 =============  =============================================  ==========================
 read-back      netlist, SS parasitics and effective           equal in all 4 sessions
-               constraints of each level and mode, read in a  (top func: setup -38.59,
-               new session, against the final database with   hold +6.73 ps, 3
+               constraints of each level and mode, read in a  (top func: setup -10.11,
+               new session, against the final database with   hold +14.01 ps, 3
                the committed constraints: worst and total     endpoints bounded by
                slack, drivers without parasitics,             ``set_max_delay`` alone)
                unconstrained endpoints
@@ -381,8 +384,8 @@ GDS            one top cell each, outlines against the        all match, 4 place
                partition cell in the top against the
                partition's GDS (shapes by layer, instances
                by cell)
-flat timing    the run's verdicts and its reports present     func SS setup -51.4 ps
-                                                              on 44 ends, open and
+flat timing    the run's verdicts and its reports present     func SS setup -20.6 ps
+                                                              on 46 ends, open and
                                                               listed as pending, every
                                                               other verdict passes
 =============  =============================================  ==========================
@@ -401,8 +404,7 @@ again.
 The hand-off checks leave out the items below.
 
 - DRC and LVS of the hand-off GDS. They are part of each level's sign-off run.
-  R10 passed both in its whole run. The top's whole run was not made on T-Y18,
-  so its DRC and LVS are not judged on the present top.
+  R10 and T-Y20 passed both in their whole runs.
   The GDS check compares outlines, placements and counts, not geometry.
 - The kit ships no layout for its SRAMs, so the GDS does not contain their
   contents.
