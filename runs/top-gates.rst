@@ -209,8 +209,25 @@ routed repair 33, beside three other layouts; the reroute stage took 5 minutes.
 The clusters of 30 um made the tree's leaves short of drivers (62 pins over 60
 ps after the tree), and those of 70 um left 22 tracks over.
 
+The top's whole sign-off run on T-Y20 (runs/signoff/cbr_top_ty20.txt) ended
+SIGNOFF FAIL with 25 checks passed, DRC, LVS, routing, electrical and mutants
+(27 of 30) among them. Slack reads setup -13.4 ps at SS on 19 ends (15 fetch
+request inputs) with hold +2.7 ps at FF. The clocks check fails on the port skew
+at SS, 45.1 ps against 37.0 ps on 35 of 5,243 port registers, the worst
+``u_ingress.g_entry[4].slot[1]`` at 533.0 ps against the ports' mean of
+578.1 ps. The levels check fails because the partition's report predates
+commit e452dc2. The drop analysis reads 5.97% and 6.09% with the partitions
+loaded at one point, and the spread drop check 1.71% on VDD and 2.44% on VSS
+for the top.
+
 6. Next
 =======
+
+- The port skew: the update ports' ingress registers need their clock within
+  37 ps of the ports' mean, which the tree builder does not aim at.
+- The partition's whole run on the present commit, which the top's levels
+  check reads.
+- The spread drop check's VSS miss at the tracker SRAMs.
 
 - The fetch request inputs: their capture registers are clocked on branches
   whose wires dominate their delay, so the fast corner asks for hold buffers
