@@ -91,13 +91,16 @@ $(BUILD)/%/9_detail_route.odb: $(BUILD)/%/8_global_route.odb flow/detail_route.t
 # are routed again, and then the nets of any router markers left. The partition goes
 # to its final stage from detailed routing.
 ROUTED_cbr_part := 9_detail_route
-ROUTED_cbr_top  := 9_reroute
+ROUTED_cbr_top  := 9_balance
 
 $(BUILD)/%/9_eco.odb: $(BUILD)/%/9_detail_route.odb flow/eco.tcl $(FLOW_COMMON)
 	$(call stage_env,$*,routed) $(call place_route,flow/eco.tcl,$(@D)/logs/9_eco.log)
 
 $(BUILD)/%/9_reroute.odb: $(BUILD)/%/9_eco.odb flow/reroute.tcl $(FLOW_COMMON)
 	$(call stage_env,$*,routed) $(call place_route,flow/reroute.tcl,$(@D)/logs/9_reroute.log)
+
+$(BUILD)/%/9_balance.odb: $(BUILD)/%/9_reroute.odb flow/balance.tcl $(FLOW_COMMON)
+	$(call stage_env,$*,routed) $(call place_route,flow/balance.tcl,$(@D)/logs/9_balance.log)
 
 $(BUILD)/%/10_final.odb: $(BUILD)/%/$$(ROUTED_$$*).odb flow/finish.tcl $(FLOW_COMMON)
 	$(call stage_env,$*,routed) FLOW_ROUTED=$(ROUTED_$*) $(call place_route,flow/finish.tcl,$(@D)/logs/10_final.log)
@@ -142,7 +145,7 @@ $(foreach source,$(sort $(PLACE_VIEW_SOURCE) $(PART_VIEW_SOURCE)),$(eval $(call 
 # ----------------------------------------------------------------------------
 STAGES := synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb scan:4_scan.odb \
           global_place:5_global_place.odb detail_place:6_detail_place.odb cts:7_cts.odb \
-          global_route:8_global_route.odb detail_route:9_detail_route.odb eco:9_eco.odb reroute:9_reroute.odb \
+          global_route:8_global_route.odb detail_route:9_detail_route.odb eco:9_eco.odb reroute:9_reroute.odb balance:9_balance.odb \
           final:10_final.odb \
           gds:10_final.gds picture:reports/10_final.png
 

@@ -320,3 +320,51 @@ proc extract_wires {} {
   global platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 }
+
+# ----------------------------------------------------------------------------
+# Delay buffers at the last hold ends
+# ----------------------------------------------------------------------------
+# Each end under the hold margin with setup to spare gets a buffer of its own beside
+# the pin, named from the prefix. Only the new buffers move in legalization, and their
+# nets lose their wires for the caller's incremental route.
+proc buffer_hold_ends {hold_margin setup_need cell {prefix hold_end}} {
+  set block [ord::get_db_block]
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $hold_margin -sort_by_slack] {
+    set end [get_property $path endpoint]
+    if {[$end is_top_level_port] || [get_property $end slack_max] < $setup_need} continue
+    dict set ends [get_full_name $end] $end
+  }
+  set count 0
+  dict for {name end} $ends {
+    set iterm [sta::sta_to_db_pin $end]
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    incr count
+    insert_buffer -buffer_cell $cell -load_pins $end -location [list $x $y] \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_$count
+    puts "Hold end $name: delay buffer ${prefix}_$count"
+  }
+  if {!$count} { return 0 }
+
+  set new {}
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      lappend new $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  foreach inst $new {
+    foreach it [$inst getITerms] {
+      set net [$it getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  return $count
+}

@@ -204,50 +204,8 @@ puts "Cells on SLVT: [swap_last_ends $settings(swap_setup_margin) $settings(rout
 # ----------------------------------------------------------------------------
 # The routed repair leaves a few SRAM data inputs under the hold margin: on T-Y15
 # wd_in[10] of map bank 1 read +1.7 ps in the flow and -0.1 ps at sign-off. Each end
-# under the margin with setup to spare gets a buffer of its own beside the pin. Only
-# the new buffers move in legalization, and their nets are routed again.
-proc buffer_hold_ends {hold_margin setup_need cell} {
-  set block [ord::get_db_block]
-  set ends {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $hold_margin -sort_by_slack] {
-    set end [get_property $path endpoint]
-    if {[$end is_top_level_port] || [get_property $end slack_max] < $setup_need} continue
-    dict set ends [get_full_name $end] $end
-  }
-  set count 0
-  dict for {name end} $ends {
-    set iterm [sta::sta_to_db_pin $end]
-    set box [$iterm getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    incr count
-    insert_buffer -buffer_cell $cell -load_pins $end -location [list $x $y] \
-      -buffer_name hold_end_$count -net_name hold_end_$count
-    puts "Hold end $name: delay buffer hold_end_$count"
-  }
-  if {!$count} { return 0 }
-
-  set new {}
-  foreach inst [$block getInsts] {
-    if {[string match hold_end_* [$inst getName]]} {
-      lappend new $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  }
-  foreach inst $new {
-    foreach it [$inst getITerms] {
-      set net [$it getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-  }
-  return $count
-}
-
+# under the margin with setup to spare gets a buffer of its own (buffer_hold_ends,
+# flow/common.tcl).
 global_route -start_incremental
 set buffered [buffer_hold_ends $settings(routed_hold_margin) 40 [lindex $settings(hold_end_buffer) 0]]
 global_route -end_incremental

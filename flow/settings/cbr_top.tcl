@@ -246,6 +246,27 @@ set settings(swap_setup_margin) 25
 # Delay cell at hold ends that the routed repair leaves under its margin
 set settings(hold_end_buffer)   BUFx2_ASAP7_75t_R
 
+# Port registers' clock arrival on the routed top (flow/balance.tcl). Sign-off holds
+# them within 5% of the period of the mean arrival over all registers. On T-Y20 the
+# update ingress of entries 3 and 4 came 28 to 45 ps before that mean at SS and the
+# crossbar's return registers 26 to 40 ps after it, by the flow's own extraction. A
+# branch whose port registers all come over balance_early ps early at some corner,
+# and all stay over balance_room ps early at every corner, gets one delay buffer; a
+# leaf buffer with a port register over balance_late ps late gets the next size.
+set settings(balance_clock)       clk
+set settings(balance_limit_pct)   5.0
+set settings(balance_skip_ports)  {rst_n ring_rst_n scan_en}
+set settings(balance_early)       28
+set settings(balance_room)        18
+set settings(balance_late)        28
+set settings(balance_delay_cell)  BUFx2_ASAP7_75t_R
+
+# Threshold mix: SLVT logic cells with this much setup slack on every path go back to
+# LVT until SLVT is at most the aim, in percent of the cells (the Vt mix allows 35%).
+# T-Y20 ended at 35.9%.
+set settings(vt_recover_margin)   100
+set settings(vt_slvt_aim)         34.5
+
 # Price of area against period in every repair. With the tool's default the placement
 # repair took a miss of over a tenth of the period for out of reach and gave up early,
 # with 86,642 um2 of rows free, 5 times the area of the top's cells. At 30 the placed
