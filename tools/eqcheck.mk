@@ -4,7 +4,7 @@
 
 # Stage, threads and budget. The stage is the last one that the level's flow reached,
 # unless EQ_STAGE names one.
-EQ_STAGES    := 6_detail_place 7_cts 8_global_route 9_detail_route 9_eco 9_reroute 10_final
+EQ_STAGES    := 6_detail_place 7_cts 8_global_route 9_detail_route 9_eco 9_reroute 9_balance 10_final
 eq_stage      = $(or $(EQ_STAGE),$(basename $(notdir $(lastword $(wildcard $(foreach stage,$(EQ_STAGES),$(BUILD)/$(1)/$(stage).odb))))),6_detail_place)
 EQ_THREADS   ?= 3
 EQ_BUDGET_S  ?= 1200
