@@ -12,6 +12,7 @@
 #     at the input of its highest buffer that holds only such registers;
 #   - a late port register's clock gate, where it is RVT or LVT, takes its SLVT twin;
 #   - ends that lose hold by it get delay buffers;
+#   - input paths near or under zero setup take SLVT cells and SLVT delay buffers;
 #   - SLVT logic cells far from every failing path go back to LVT until the share is
 #     under the level's aim.
 # Only the new buffers move in legalization, and their nets are routed again. The
@@ -257,6 +258,123 @@ extract_wires
 set after [port_deviations $settings(balance_clock) $ports]
 report_spread before $before $limit
 report_spread after $after $limit
+
+# ----------------------------------------------------------------------------
+# Port windows
+# ----------------------------------------------------------------------------
+# An input port's path has its setup budget at SS and its hold need at FF, both
+# counted from the reference register (the constraints' at_mean_arrival), and each
+# delay cell on it costs about twice as much at SS as at FF. SLVT cells cost the
+# least at SS for their delay at FF: on T-Y21 the failing fetch request paths still
+# held RVT and LVT hold buffers, RVT port buffers and an RVT capture register
+# (setup 28.3 ps at SS, against about 13 ps on SLVT). Each input path under
+# port_window_margin ps of setup takes SLVT in every cell, the capture register
+# included; the hold buffers that it can then spare (their own hold slack, over every
+# path through them, stays one picosecond over the margin at FF) come out, and SLVT delay buffers go in at its end until hold is back at the
+# margin (at most port_window_buffers). A path where nothing came out and setup gains
+# nothing, or hold ends under both its old value and the margin, is put back as it
+# was.
+proc port_window_repair {setup_margin hold_margin cell most} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max $setup_margin -sort_by_slack] {
+    if {![[get_property $path startpoint] is_top_level_port]} continue
+    set end [get_property $path endpoint]
+    if {[$end is_top_level_port] || [dict exists $ends [get_full_name $end]]} continue
+    dict set ends [get_full_name $end] $path
+  }
+  set count 0
+  set kept 0
+  dict for {name path} $ends {
+    set end [get_property $path endpoint]
+    set setup0 [get_property $end slack_max]
+    set hold0  [get_property $end slack_min]
+    set pins [lmap point [get_property $path points] { get_property $point pin }]
+    set swaps {}
+    foreach pin $pins {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [get_property $inst ref_name] master base]} {
+        replace_cell $inst ${base}SL
+        lappend swaps $inst $master
+      }
+    }
+    set inst [get_cells -of_objects $end]
+    if {[regexp {^(SDF.*_ASAP7_75t_)(R|L)$} [get_property $inst ref_name] master base]} {
+      replace_cell $inst ${base}SL
+      lappend swaps $inst $master
+    }
+    # Hold buffers that the path can spare, now that its cells are SLVT
+    set removed 0
+    foreach pin $pins {
+      if {![regexp {^(hold\d+)/Y$} [get_full_name $pin] -> buffer]} continue
+      set delay [expr {[get_property $pin arrival_min] - [get_property [get_pins $buffer/A] arrival_min]}]
+      if {[get_property $pin slack_min] - $delay < $hold_margin + 1.0} continue
+      set nets [lmap it [get_pins $buffer/*] { get_full_name [get_nets -of_objects $it] }]
+      remove_buffers [get_cells $buffer]
+      incr removed
+      foreach net $nets { lappend ::port_window_nets $net }
+    }
+    set added {}
+    set hold1 [get_property $end slack_min]
+    while {$hold1 < $hold_margin && [llength $added] < $most} {
+      incr count
+      set box [[sta::sta_to_db_pin $end] getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $end -location [list $x $y] \
+        -buffer_name port_window_$count -net_name port_window_$count]
+      lappend added [get_full_name $buffer]
+      set hold1 [get_property $end slack_min]
+    }
+    set setup1 [get_property $end slack_max]
+    if {!$removed && ($setup1 <= $setup0 || $hold1 < min($hold0, $hold_margin))} {
+      foreach buffer $added { remove_buffers [get_cells $buffer] }
+      foreach {inst master} $swaps { replace_cell $inst $master }
+      puts [format "Port window %s: setup %.1f ps, hold %.1f ps, left as it was (it would read %.1f and %.1f ps)" \
+        $name $setup0 $hold0 $setup1 $hold1]
+      continue
+    }
+    incr kept
+    puts [format "Port window %s: setup %.1f to %.1f ps, hold %.1f to %.1f ps, %d cells to SLVT, %d hold buffers out, %d delay buffers in" \
+      $name $setup0 $setup1 $hold0 $hold1 [expr {[llength $swaps] / 2}] $removed [llength $added]]
+  }
+  return $kept
+}
+
+set port_window_nets {}
+global_route -start_incremental
+set windows [port_window_repair $settings(port_window_margin) $settings(port_window_hold_margin) \
+  $settings(port_window_buffer) $settings(port_window_buffers)]
+puts "Port windows repaired: $windows"
+set moving {}
+foreach inst [$block getInsts] {
+  if {[string match port_window_* [$inst getName]]} {
+    lappend moving $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+if {[llength $moving]} { detailed_placement }
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+foreach inst $moving {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+foreach name $port_window_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+if {[llength $moving] || [llength $port_window_nets]} {
+  detailed_route -output_drc $drc_file -bottom_routing_layer $bottom -top_routing_layer $top \
+    -or_seed $settings(route_seed) -verbose 1
+  set violations [count_markers $drc_file]
+  extract_wires
+}
 
 # ----------------------------------------------------------------------------
 # Threshold mix

@@ -261,6 +261,15 @@ set settings(balance_room)        18
 set settings(balance_late)        28
 set settings(balance_delay_cell)  BUFx2_ASAP7_75t_R
 
+# Input paths under this setup slack take SLVT cells and SLVT delay buffers (at most
+# port_window_buffers) in the balance stage, and keep this hold slack at FF. Sign-off
+# read the worst fetch request input of T-Y20 4.2 ps worse than the flow at SS
+# (-13.4 against -9.2 ps) and 0.1 ps better at FF (+2.7 against +2.6 ps).
+set settings(port_window_margin)  6
+set settings(port_window_hold_margin) 2
+set settings(port_window_buffer)  BUFx2_ASAP7_75t_SL
+set settings(port_window_buffers) 4
+
 # Threshold mix: SLVT logic cells with this much setup slack on every path go back to
 # LVT until SLVT is at most the aim, in percent of the cells (the Vt mix allows 35%).
 # T-Y20 ended at 35.9%.
