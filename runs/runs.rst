@@ -99,4 +99,7 @@ T-Y20g    top        top-gates        global route   -140.7    -27,404     -67.0
 T-Y20a    top        top-gates        global route   -193.3    -5,447      1.1     7         -      152,984  124,172
 T-Y20     top        top-gates        final          -9.2      -20.8       2.6     5         0      153,309  123,067
 T-Y20b    top        top-gates        global route   -72.0     -4,016      -7.4    22        -      153,392  122,580
+T-Y21a    top        top-gates        balance        -16.5     -185.3      -9.7    5         0      153,309  123,071
+T-Y21     top        top-gates        final          -10.3     -25.4       1.7     5         0      153,311  123,100
+T-Y22     top        top-gates        final          +1.5      0           1.1     5         0      153,311  123,099
 ========  =========  ===============  =============  ========  ==========  ======  ========  =====  =======  =======

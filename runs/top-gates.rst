@@ -1,5 +1,5 @@
 ==============================================================================
-Top clock tree and the slot table's clock gates: T-Y19 and T-Y20
+Top clock tree and the slot table's clock gates: T-Y19 to T-Y22
 ==============================================================================
 
 1. Cause
@@ -214,13 +214,111 @@ SIGNOFF FAIL with 25 checks passed, DRC, LVS, routing, electrical and mutants
 (27 of 30) among them. Slack reads setup -13.4 ps at SS on 19 ends (15 fetch
 request inputs) with hold +2.7 ps at FF. The clocks check fails on the port skew
 at SS, 45.1 ps against 37.0 ps on 35 of 5,243 port registers, the worst
-``u_ingress.g_entry[4].slot[1]`` at 533.0 ps against the ports' mean of
-578.1 ps. The levels check fails because the partition's report predates
+``u_ingress.g_entry[4].slot[1]`` at 533.0 ps against a mean of 578.1 ps,
+which is the mean over all 20,928 register clock pins of ``clk``, not over the
+port registers alone (section 6). The levels check fails because the partition's report predates
 commit e452dc2. The drop analysis reads 5.97% and 6.09% with the partitions
 loaded at one point, and the spread drop check 1.71% on VDD and 2.44% on VSS
 for the top.
 
-6. Next
+6. T-Y21 and T-Y22: the balance stage
+=====================================
+
+The clocks check of T-Y20's whole run compares each of the 5,243 registers on
+port paths with the mean clock arrival over all 20,928 register clock pins of
+``clk``, at each corner, against 5% of the period (37.0 ps). Read from that
+run's own clock sinks (``timing/func/CORNER/sta.tsv``), the port registers
+spread from -45.1 ps to +37.5 ps at SS: 23 early and 12 late over the limit. The
+early ones were the update ingress of entry 4 (9 registers on three BUFx4 leaves
+under a BUFx4 at the second level of ``u_ingress.g_entry[4].u_gate``'s branch)
+and of entry 3 (159 registers under ``clkbuf_2_1__f__023971_``, 28 to 37 ps
+early by the flow's extraction). The late ones were the crossbar's return
+registers, behind the RVT port gates ``u_crossbar.u_port0_gate`` and
+``u_port1_gate`` and four levels of buffers, up to 40 ps late by the flow's
+extraction. The flow's own extraction reads the deviations within 3 ps of
+sign-off's, but puts the mean 16 ps earlier.
+
+The stage ``9_balance`` (flow/balance.tcl), between the reroute and the final
+stage, works on the routed database:
+
+- a branch whose port registers all come over 28 ps early at some corner, and
+  stay over 18 ps early at every corner, gets one RVT BUFx2 at the input of its
+  highest buffer that holds only such registers (four branches on T-Y20's
+  database: ``clkbuf_2_1__f__023971_`` and the three leaves of entry 4);
+- a late port register's clock gate, where RVT or LVT, takes its SLVT twin,
+  which keeps the footprint and the tree's wires (both crossbar port gates);
+- hold ends that this leaves under the margin get delay buffers (29, the scan
+  steps from entry 2 into entry 3 among them);
+- input paths under 6 ps of setup take SLVT in every cell (T-Y22, below);
+- SLVT logic cells with 100 ps of setup slack on every path take their LVT twin
+  until SLVT is at 34.5% of the cells (1,686 cells on T-Y22).
+
+A first try (T-Y21a) made the late leaf buffers one size stronger instead of
+swapping the gates. The resized cells' nets were routed again off the tree's
+layers, ``clkbuf_3_3__f__024517_`` took 71.2 ps in place of 50 ps, and the
+latest port register came at +46.0 ps; the scan step into the delayed entry 3
+missed hold by 9.7 ps at SS. The stage now sets the tree's layers before its
+incremental route, resizes nothing in the tree, and buffers the hold ends.
+
+Port registers against the mean over all registers, by the flow's extraction
+on T-Y20's rerouted database and after the stage:
+
+==========  ==================  ==================  =====================
+Corner      Before              After               Over 37.0 ps, before
+                                                    and after
+==========  ==================  ==================  =====================
+SS          -45.5 to +40.3 ps   -26.9 to +26.6 ps   90, 0
+FF          -36.1 to +28.0 ps   -26.4 to +22.9 ps   0, 0
+==========  ==================  ==================  =====================
+
+T-Y21 (commit e8cd2af, the stage without the input paths) ended at -10.3 ps at
+SS (TNS -25.4 ps) with hold +1.7 ps at FF and 34.5% SLVT; its flat timing over
+R10 read -20.7 ps on 27 ends and hold +1.3 ps, and the equivalence check passed
+on its final netlist. Its whole sign-off run was stopped after 30 minutes, once
+T-Y22 was ready.
+
+The fetch request inputs have 260 ps between their input delay and the clock
+edge. The 5% derates take a tenth of the clock latency from them, since the
+reference register's latency counts late and the capture register's early, with
+no common path credited to a port; at FF the same tenth goes to hold, and each
+delay cell that makes it up costs about twice its delay at SS. On T-Y21 the four
+failing paths still held RVT and LVT hold buffers, an RVT port buffer
+(34.6 ps at SS on ``fch1_req_line[3]``) and an RVT capture register
+(``u_fetch_port0.port_valid``, 28.3 ps of setup at SS against about 13 ps on
+SLVT), since the reroute stage's SLVT swap puts a cell back wherever hold on
+it is under the margin, even where the swap does not lower it. In a session of
+the top alone on T-Y21, ``port_valid``'s register on SLVT read +3.2 ps of setup
+at SS in place of -7.4 ps, with hold +2.4 ps in place of +1.4 ps at FF.
+
+The stage's input path step (T-Y22, commit 6102a77) takes every cell of a path
+under 6 ps to SLVT, takes out the hold buffers whose own hold slack stays 1 ps
+over a margin of 2 ps at FF, and adds SLVT BUFx2 delay buffers at the end until
+hold is back at 2 ps; the margin is that of T-Y20's worst fetch request input,
+which sign-off read at +2.7 ps at FF against the flow's +2.6 ps. Nine paths
+changed, among them:
+
+===================================  ===========  ===========  ============================
+End                                  Setup, SS    Hold, FF     Change
+===================================  ===========  ===========  ============================
+``u_fetch_port0.port_valid``         -9.0 to      2.5 to       3 cells to SLVT, 1 buffer
+                                     +4.6 ps      6.2 ps
+``u_fetch_port1.port_request[3]``    -8.1 to      6.3 to       3 cells to SLVT, 1 buffer
+                                     +4.4 ps      7.1 ps
+``u_fetch_port0.port_request[9]``    -2.4 to      7.3 to       2 cells to SLVT, 1 buffer
+                                     +6.8 ps      9.0 ps
+``u_fetch_port1.port_request[9]``    -0.6 to      7.3 to       3 cells to SLVT
+                                     +19.1 ps     2.1 ps
+``u_fetch_port1.port_request[1]``    +1.5 to      12.1 to      1 hold buffer out
+                                     +18.1 ps     3.5 ps
+===================================  ===========  ===========  ============================
+
+Fifteen more fetch request paths, at +3.4 to +5.5 ps, had nothing to change:
+their cells were SLVT already, and a hold buffer out would leave them under the
+margin. T-Y22's final stage reads +1.5 ps at SS and hold +1.1 ps at FF, no
+router marker, 34.5% SLVT, 123,099 cells and 153,311 um2; its spread of port
+registers is that of the table above.
+
+7. Next
 =======
 
 - The port skew: the update ports' ingress registers need their clock within
