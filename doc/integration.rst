@@ -51,7 +51,7 @@ like their other inputs.
 
 The clock reaches the partitions' registers through the top's tree and then
 each partition's own tree from its ``clk`` pin. The arrival at register clock
-pins in the flat timing of the hand-off (top T-Y20 with partition R10) is given
+pins in the flat timing of the hand-off (top T-Y22 with partition R10) is given
 below, earliest early to latest late. The east partitions, ``u_part1`` and
 ``u_part3``, are clocked about 40 ps later than the west ones by two buffers at
 their clock pins.
@@ -60,8 +60,8 @@ their clock pins.
 Corner      Top registers       Partition           Partition alone
                                 registers, flat     (from its pin)
 ==========  ==================  ==================  ==================
-SS          481.2 to 640.4 ps   496.3 to 680.4 ps   186.7 to 271.9 ps
-FF          321.7 to 432.7 ps   332.9 to 463.6 ps   114.5 to 169.8 ps
+SS          481.2 to 637.6 ps   496.3 to 680.4 ps   186.7 to 271.9 ps
+FF          326.1 to 432.7 ps   332.9 to 463.6 ps   114.5 to 169.8 ps
 ==========  ==================  ==================  ==================
 
 2. Obligations of the neighbours
@@ -198,15 +198,15 @@ total                                                             680   554
 The top's constraints set no delay at the partition's pins. The top times each
 partition by its timing view, whose arcs hold the partition's side, and the
 flat timing across both levels checks the sum of both sides on every channel.
-On the hand-off's layouts (top T-Y20 with partition R10) flat timing misses
-setup at SS by 20.6 ps on 46 ends. The worst are the top's fetch request ports,
-where the top alone misses by 10.1 ps on 4 ends, since these ports count their
-delays from the flat mean clock arrival, 573.4 ps at SS against 561.8 ps for the
-top alone. Across the boundary the worst path, from ``scan_in[12]`` into a scan
-input of ``u_part0``, misses by 6.3 ps (+4.7 ps in the top alone). These follow
-the top's own miss in the flow (README, section 1.2). Setup is met inside the
-partitions by 22.9 ps. Hold is met flat in both modes, by 8.7 ps at SS and by
-3.7 ps at FF. The flat sessions read
+On the hand-off's layouts (top T-Y22 with partition R10) flat timing misses
+setup at SS by 8.9 ps on 22 ends. 21 of them are the top's fetch request ports,
+where the top alone meets setup (+4.4 ps on its ports), since these ports count
+their delays from the flat mean clock arrival, 573.2 ps at SS against 561.4 ps
+for the top alone. Across the boundary the worst path, from ``scan_in[12]`` into
+a scan input of ``u_part0``, misses by 6.5 ps (+6.8 ps into the partitions in
+the top alone). Setup is met inside the partitions by 22.9 ps. Hold is met flat
+in both modes, by 8.7 ps at SS and by 1.4 ps at FF. On T-Y20 flat setup missed
+by 20.6 ps on 46 ends. The flat sessions read
 ``constraints/cbr_flat.sdc`` (section 7.2).
 
 6. Supply
@@ -247,27 +247,28 @@ straps at these points.
 
 The static drop limit of 3% a rail is shared between the levels, since their
 drops add. The shares and the measured drops are listed below, at the typical
-corner where sign-off judges the drop. The top's figures are those of T-Y20 over
-R10, with the instance powers of T-Y20's whole sign-off run (549.7 mW in all).
+corner where sign-off judges the drop. The top's figures are those of T-Y22 over
+R10, with the instance powers of T-Y22's whole sign-off run (549.6 mW in all).
+T-Y20 read the same figures.
 
 =========  =====  ========  ==========================  ========================
 Level      Share  At 0.70V  Measured                    Run
 =========  =====  ========  ==========================  ========================
 partition  1%     7 mV      0.76% ``VDD``, 0.80%        R10, whole sign-off run
                             ``VSS``
-top        2%     14 mV     1.71% ``VDD`` (12.0 mV),    T-Y20, spread drop check
+top        2%     14 mV     1.71% ``VDD`` (12.0 mV),    T-Y22, spread drop check
                             2.44% ``VSS`` (17.1 mV)
-both       3%     21 mV     2.51% ``VDD``, 3.24%        sum of R10 and T-Y20
+both       3%     21 mV     2.51% ``VDD``, 3.24%        sum of R10 and T-Y22
                             ``VSS``
 =========  =====  ========  ==========================  ========================
 
 The partition's share runs from its M6 pins to its cells, and the top's from
 the feed points to the partitions' M6 pins and the top's own cells. The
 sign-off drop analysis of the top loads each partition at one point at its
-centre, and on T-Y20 it read 5.97% on ``VDD`` and 6.09% on ``VSS``. The spread
+centre, and on T-Y22 it read 5.97% on ``VDD`` and 6.09% on ``VSS``. The spread
 drop check (``make ir-spread``) feeds each partition over all its supply pin
 vias and stands in for it. The difference stays listed as a limitation of the
-sign-off tool. On T-Y20 the top misses its share on ``VSS`` at the tracker SRAMs
+sign-off tool. On T-Y22 the top misses its share on ``VSS`` at the tracker SRAMs
 (17.1 mV at ``u_tracker.u_slots_high``), on the grid whose check read 1.87% on
 T-Y17, and the sum misses the 3% limit. This stands open in
 ``signoff/pending``.
@@ -291,13 +292,13 @@ while the layouts are held.
 ``make handoff-case`` plants faults in copies of the set, and every check must
 fail them.
 
-The set described here was built on 2026-12-27 with the layouts held, from
-partition run R10 and top run T-Y20 (the flow of commit 0082426).
+The set described here was built on 2026-12-28 with the layouts held, from
+partition run R10 and top run T-Y22 (the flow of commit 6102a77).
 
 7.2 Contents
 ------------
 
-The set holds the views below, with the sizes of the R10 and T-Y20 set.
+The set holds the views below, with the sizes of the R10 and T-Y22 set.
 
 ==============================  =========================  =================================  ========
 File                            View                       Made by                            Size
@@ -356,14 +357,14 @@ alone beside them (``part_*`` and ``top_*``).
 ----------
 
 Every view is checked before the manifest lists it. The checks and their
-results on the R10 and T-Y20 set are listed below.
+results on the R10 and T-Y22 set are listed below.
 
 =============  =============================================  ==========================
-Check          What is compared                               Result on R10 and T-Y20
+Check          What is compared                               Result on R10 and T-Y22
 =============  =============================================  ==========================
 read-back      netlist, SS parasitics and effective           equal in all 4 sessions
-               constraints of each level and mode, read in a  (top func: setup -10.11,
-               new session, against the final database with   hold +14.01 ps, 3
+               constraints of each level and mode, read in a  (top func: setup +4.36,
+               new session, against the final database with   hold +12.31 ps, 3
                the committed constraints: worst and total     endpoints bounded by
                slack, drivers without parasitics,             ``set_max_delay`` alone)
                unconstrained endpoints
@@ -384,8 +385,8 @@ GDS            one top cell each, outlines against the        all match, 4 place
                partition cell in the top against the
                partition's GDS (shapes by layer, instances
                by cell)
-flat timing    the run's verdicts and its reports present     func SS setup -20.6 ps
-                                                              on 46 ends, open and
+flat timing    the run's verdicts and its reports present     func SS setup -8.9 ps
+                                                              on 22 ends, open and
                                                               listed as pending, every
                                                               other verdict passes
 =============  =============================================  ==========================
@@ -404,7 +405,7 @@ again.
 The hand-off checks leave out the items below.
 
 - DRC and LVS of the hand-off GDS. They are part of each level's sign-off run.
-  R10 and T-Y20 passed both in their whole runs.
+  R10 and T-Y22 passed both in their whole runs.
   The GDS check compares outlines, placements and counts, not geometry.
 - The kit ships no layout for its SRAMs, so the GDS does not contain their
   contents.

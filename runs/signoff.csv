@@ -32,19 +32,19 @@ cbr_part_eco,wire_length_um,699356
 cbr_top,bench_cycles,3274
 cbr_top,bench_fetch_lines_per_cycle,2
 cbr_top,bench_merges_per_cycle,1
-cbr_top,cell_area_um2,18532.9
+cbr_top,cell_area_um2,18535
 cbr_top,core_area_um2,246565
 cbr_top,die_area_um2,255179
 cbr_top,excepted_endpoints,804
 cbr_top,exceptions,14
-cbr_top,hold_slack_ns,0.002658
+cbr_top,hold_slack_ns,0.000328
 cbr_top,max_delays_ns,0.7407
 cbr_top,period_ns,0.7407
-cbr_top,power_mw,549.736
-cbr_top,setup_slack_ns,-0.013416
+cbr_top,power_mw,549.599
+cbr_top,setup_slack_ns,-0.010196
 cbr_top,synth_cells,70388
 cbr_top,timed_endpoints,95120
-cbr_top,wire_length_um,2.93497e+06
+cbr_top,wire_length_um,2.935e+06
 cbr_top_eco,bench_cycles,3274
 cbr_top_eco,bench_fetch_lines_per_cycle,2
 cbr_top_eco,bench_merges_per_cycle,1

@@ -318,19 +318,57 @@ margin. T-Y22's final stage reads +1.5 ps at SS and hold +1.1 ps at FF, no
 router marker, 34.5% SLVT, 123,099 cells and 153,311 um2; its spread of port
 registers is that of the table above.
 
+T-Y22's whole sign-off run (runs/signoff/cbr_top_ty22.txt) started at 01:47 UTC
+on 2026-12-28 and ended after 4 h 12 min with SIGNOFF FAIL, 25 checks passed,
+DRC, LVS, routing, electrical, crossings, sdc and mutants (27 of 30) among them.
+The levels check passed on the partition's report of the same day and fails only
+on its pending row, which the run read at its start. The clocks check misses on
+one register, ``u_ring.u_core.u_corrected.count[16]``, 38.1 ps before the mean
+at SS against 37.0 ps; by the run's own clock arrivals every other port
+register lies between -29.4 and +24.5 ps at SS (T-Y20: 35 registers over). The
+drop analysis reads 5.97% and 6.09% with each partition at one point, as before.
+Slack passes hold (+0.3 ps at FF, on ``fch1_req_version[3]``, which the flow read
+at +2.1 ps) and misses setup at SS by 10.2 ps on 10 ends, -34.1 ps in all
+(T-Y20: -13.4 ps on 19 ends, -78.6 ps):
+
+===================================================  ==========
+End                                                  Setup, SS
+===================================================  ==========
+``u_line_pools.g_pool[1].count[2]`` to               -10.2 ps
+``u_update_issue.mq_valid[2]``
+``scan_in[12]`` to ``u_part0/scan_in[4]``            -8.6 ps
+``u_update_issue.mq_data[420]`` to ``u_part3``       -8.2 ps
+six fetch request inputs                             -2.1 to
+                                                     -0.4 ps
+``u_update_issue.mq_data[494]`` to ``u_part3``       -0.2 ps
+===================================================  ==========
+
+The flow's final stage reads all ten at +1.5 ps or more. A session of the top
+alone that reads the sign-off run's own parasitics (``parasitics/SS.spef``)
+gives sign-off's figures within 0.3 ps, and shows where the flow's extraction
+differs: the line-pool path's launch clock passes ``clkbuf_3_2_0_clk``, on
+the upper tree net ``clknet_2_0_0_clk``. Sign-off's extraction gives that net
+62.7 fF, lumped in 25 resistors, where the flow's gives 58.6 fF in 130, and the
+stage takes 94.6 ps against 82.8 ps;
+the launch comes 25 ps later against a capture 5 ps later, and the path reads
+-10.0 ps against +19.5 ps. The fetch request inputs differ by about 5 ps, as on
+T-Y20.
+
 7. Next
 =======
 
-- The port skew: the update ports' ingress registers need their clock within
-  37 ps of the ports' mean, which the tree builder does not aim at.
-- The partition's whole run on the present commit, which the top's levels
-  check reads.
-- The spread drop check's VSS miss at the tracker SRAMs.
-
-- The fetch request inputs: their capture registers are clocked on branches
-  whose wires dominate their delay, so the fast corner asks for hold buffers
-  that cost twice their delay at SS. A branch for the fetch ports' request
-  registers that matches the reference register's composition, or an SLVT
-  capture register where its hold allows, would take the last 9.2 ps.
-- The top's SLVT share (35.9% of its own cells) is over the 35% of the Vt
-  mix.
+- The port skew: one register, ``u_ring.u_core.u_corrected.count[16]``,
+  reads -38.1 ps at SS in sign-off's clock arrivals, where the flow's
+  extraction read -26.7 ps, inside the balance stage's 28 ps bar. Judged with
+  sign-off's parasitics, or with a bar of about 24 ps, the stage would delay
+  the branch of ``u_ring.u_core.u_corrected.u_count_gate``.
+- The slack left: the flow's extraction reads the tree's long upper nets
+  faster than sign-off's. An ECO round on the sign-off run's own parasitics, as
+  the sign-off command's closing notes describe (read the run's SPEF, repair,
+  route the changes), would judge the last ends as sign-off does; running the
+  sign-off parasitics check inside the flow would serve the balance stage too.
+- The spread drop check's VSS miss at the tracker SRAMs: 17.1 mV on T-Y20 and
+  T-Y22, with the SRAM at 3.76 mW by the whole run's power. The check's point for
+  the SRAM is its first VSS pin, on the macro's south edge; VDD reads 9.4 mV there.
+- Hold at FF on the fetch request inputs is thin in sign-off (+0.3 ps), with
+  the port windows' margin of 2 ps in the flow.
